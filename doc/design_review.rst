@@ -1,0 +1,79 @@
+Iliamna-PC design review
+========================
+
+Before design work, the plan was checked by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and clock budgets.
+Each finding below comes with the case that fails without its fix.
+The specification carries every fix.
+Bench runs are named by their testbench argument, and the model test is ``python3 model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 12 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With samples 4 cycles apart, groups 0 to 2 of sample n+1 reach the operand register while the lanes still read sample n from it, so 12 of the 16 bins are wrong at every spacing from 4 to 6 cycles.
+     - breaks the design
+     - A 384-bit collection register holds groups 0 to 2, and the operand register is loaded whole when group 3 completes.
+     - test=workload, test=gaps (spacings 4 to 7), bit-exact against the model
+   * - R2
+     - The same overlap in stage two: group 0 of vector n+1 lands while beats 1 to 3 of vector n are still being formed, so channels 4 to 15 are wrong at full rate.
+     - breaks the design
+     - A collection register for groups 0 to 2, copied with group 3 into a second bank that the output units read.
+     - test=workload, test=gaps, every channel of every beat compared
+   * - R3
+     - With the taps newest first, a forward DFT, bin k delayed by k samples and a unit ramp, the filter matches the reversed code.
+       A unit Frank echo gives zero in every channel at n = 255 and a peak of 255 at n = 256 in channel 1, and a bit-exact bench cannot see this.
+     - breaks the function
+     - Branch k takes bin (k+1) mod 16 (Frank) or (k+9) mod 16 (P4), with the zero-Doppler ramp W\ :sup:`k` (Frank) or W\ :sup:`k` exp(-j theta(15-k)) (P4), derived from the code definitions in the specification.
+     - model test (Frank and P4 echoes peak at 256 in channel 0 at n = 255, zero in the other channels, the reversed choice shown to fail, +16 cycles per code peaking in channel 15), test=config with both codes
+   * - R4
+     - Stage two keeps 11 twiddle fraction bits, so dropping only three output bits saturates every output once a bin exceeds 512.
+     - breaks the design
+     - The output drops 11 + 3 = 14 bits after the 2\ :sup:`s` scaling and then saturates.
+     - test=fullscale, model test (saturation at every rounding point)
+   * - R5
+     - A detector that holds TREADY low until it sees TVALID, as AXI4-Stream allows, never receives a beat if TREADY alone freezes the pipeline, so the FIFO overflows and nothing leaves.
+     - breaks a requirement
+     - The stall flop registers TVALID high with TREADY low, the freeze follows one cycle later, and one skid register takes the beat produced in that cycle.
+     - test=wait_valid, test=backpressure
+   * - R6
+     - At full rate with one stall cycle, the next sample finds the FIFO empty but its slot starts a cycle late, so a latency counted from every handshake reads 24, then 25, and up to 33 at LANES = 2.
+     - breaks a requirement
+     - The slot-start rule is stated, and the latency is counted only for a sample whose slot starts in the cycle after its handshake.
+     - test=backpressure checks every sample's slot and output time against the rule, and every run prints FIGURE latency_cycles
+   * - R7
+     - Back-to-back windows at full rate with 48 stall cycles each: the backlog of the first carries into the second, and the FIFO overflows about 15 stall cycles into the second window.
+     - breaks a requirement
+     - The sender leaves an idle gap after every TLAST sample and every configuration packet, stated in the specification with the FIFO budget.
+     - test=windows (48 stall cycles per window at the stated gap without overflow, and one case beyond the budget that sets stat_overflow and drops a counted sample)
+   * - R8
+     - Packet P1 waits for its commit, packet P2 arrives and is rejected but has already written the shadow registers, so the commit activates P2 or a mix of both.
+     - breaks the design
+     - A packet whose header arrives while a commit is pending is dropped whole and writes no shadow register.
+     - test=config (packet during a pending commit, interrupted, short and long packets, active table compared after each), model test
+   * - R9
+     - The taps of the next sample are fetched during the current slot. A commit or a reset then clears the history, and the first new sample uses stale taps.
+     - breaks a requirement
+     - Masks are applied where a tap or delayed bin is used, from the history depth of the slot that uses it.
+     - test=config and test=reset (packet and reset in mid-traffic with no TLAST before them), model test (history clears)
+   * - R10
+     - A ramp product of (-32768, -32768) times (-2048, -2048) rounds to 65536 and wraps at 17 bits, and a unit phasor does not fit the table at the scale 2\ :sup:`11`.
+     - risk
+     - The ramp product saturates at 17 bits (65535 in this case), and the table scale is 2047.
+     - test=fullscale with extreme table entries, model test
+   * - R11
+     - About 6,700 scan flip-flops at 63.5 um\ :sup:`2` leave 0.07 mm\ :sup:`2` for 24,000 other cells if the cells total 0.50 mm\ :sup:`2`. A realistic 0.70 mm\ :sup:`2` puts the planned die at 63% utilization, with the far pin channel 3.2 mm from the clock pin.
+     - risk to sign-off
+     - The die is sized at RTL freeze from the synthesized area (about 2,070 by 1,380 um expected), corridors open both ends of every pin channel, and each clock gate drives one strong buffer beside it.
+     - trial synthesis (cell count and area), placement (utilization)
+   * - S1
+     - With the 52-cycle gap of the first plan, window A can put all 48 of its stall cycles on its last beat, after its last sample.
+       Those stalls freeze window B's first slots for about 21 cycles, B then adds its own 48 stall cycles, and the FIFO overflows although each window keeps its budget.
+     - breaks a requirement
+     - The gap is derived from the latency limit, the remaining beats, the stall budget and the commit wait, and set to 80 cycles.
+     - test=windows (the stall pattern of this case at the 80-cycle gap)
