@@ -180,9 +180,13 @@ module pc_bin_lane #(
         .read_data(read_data)
     );
 
+    // Choose the stage-one bin for this branch and code a cycle ahead of the sum
+    wire [3:0] issue_bin = code_type ? issue_branch + 4'd9 : issue_branch + 4'd1;
+
     // Sum stage tags
     reg [SLOT_BITS-1:0] sum_offset;
     reg [3:0] sum_branch;
+    reg [3:0] sum_bin;
     reg [3:0] sum_row;
     reg [7:0] sum_history;
     reg sum_last;
@@ -200,6 +204,7 @@ module pc_bin_lane #(
             sum_valid <= 1'b0;
             sum_offset <= {SLOT_BITS{1'b0}};
             sum_branch <= 4'd0;
+            sum_bin <= 4'd0;
             sum_row <= 4'd0;
             sum_history <= 8'd0;
             sum_last <= 1'b0;
@@ -207,16 +212,15 @@ module pc_bin_lane #(
             sum_valid <= issue_valid;
             sum_offset <= issue_offset;
             sum_branch <= issue_branch;
+            sum_bin <= issue_bin;
             sum_row <= current_count[3:0];
             sum_history <= current_history;
             sum_last <= current_last;
         end
     end
 
-    // Choose the stage-one bin for this branch and code
-    wire [3:0] bin = code_type ? sum_branch + 4'd9 : sum_branch + 4'd1;
-    wire [1:0] bin_column = bin[1:0];
-    wire [1:0] bin_row = bin[3:2];
+    wire [1:0] bin_column = sum_bin[1:0];
+    wire [1:0] bin_row = sum_bin[3:2];
 
     // Second pass: rotate column c by (-j)^(c * row) and add.
     // Negation is done by inversion, with the carries added once at the end.
@@ -378,8 +382,6 @@ module pc_bin_lane #(
         .operand_q(ramp_operand[31:16]),
         .coefficient_i(ramp_coefficient[11:0]),
         .coefficient_q(ramp_coefficient[23:12]),
-        .bypass(1'b0),
-        .bypass_rotation(2'd0),
         .product_i(ramp_i),
         .product_q(ramp_q)
     );

@@ -4,9 +4,9 @@ module pc_output_unit (
     input  wire         clk,
     input  wire         run,
     input  wire         scan_en,
-    input  wire         beat_active,
+    input  wire         beat_load,
+    input  wire [1:0]   next_beat_index,
     input  wire         sum_valid,
-    input  wire [1:0]   beat_index,
     input  wire [1:0]   scale,
     input  wire [247:0] group_values,
     output wire [35:0]  channel
@@ -18,7 +18,7 @@ module pc_output_unit (
 
     pc_clock_gate u_sum_gate (
         .clk(clk),
-        .enable(run & beat_active),
+        .enable(run & beat_load),
         .scan_en(scan_en),
         .gated_clk(sum_clk)
     );
@@ -30,6 +30,20 @@ module pc_output_unit (
         .gated_clk(round_clk)
     );
 
+    // Decode the next beat into this unit's own selects.
+    // Each unit keeps a private copy behind its own gate, which keeps the select fan-out local.
+    reg swap_real;
+    reg swap_imag;
+    reg [2:0] negate_real;
+    reg [2:0] negate_imag;
+
+    always @(posedge sum_clk) begin
+        swap_real <= next_beat_index[0];
+        swap_imag <= next_beat_index[0];
+        negate_real <= {^next_beat_index, next_beat_index[0], next_beat_index[1]};
+        negate_imag <= {next_beat_index[1], next_beat_index[0], ^next_beat_index};
+    end
+
     // Unpack the column of the bank
     wire signed [30:0] group0_real = group_values[30:0];
     wire signed [30:0] group0_imag = group_values[61:31];
@@ -40,19 +54,21 @@ module pc_output_unit (
     wire signed [30:0] group3_real = group_values[216:186];
     wire signed [30:0] group3_imag = group_values[247:217];
 
-    // Combine groups 0 and 2, then 1 and 3, with the sign that odd beats need
-    wire signed [31:0] even_real = beat_index[0] ? group0_real - group2_real : group0_real + group2_real;
-    wire signed [31:0] even_imag = beat_index[0] ? group0_imag - group2_imag : group0_imag + group2_imag;
-    wire signed [31:0] odd_real = beat_index[0] ? group1_real - group3_real : group1_real + group3_real;
-    wire signed [31:0] odd_imag = beat_index[0] ? group1_imag - group3_imag : group1_imag + group3_imag;
+    // Turn groups 1 to 3 by (-j) to the power of j times the beat
+    wire [30:0] term1_real = (swap_real ? group1_imag : group1_real) ^ {31{negate_real[0]}};
+    wire [30:0] term2_real = group2_real ^ {31{negate_real[1]}};
+    wire [30:0] term3_real = (swap_real ? group3_imag : group3_real) ^ {31{negate_real[2]}};
+    wire [30:0] term1_imag = (swap_imag ? group1_real : group1_imag) ^ {31{negate_imag[0]}};
+    wire [30:0] term2_imag = group2_imag ^ {31{negate_imag[1]}};
+    wire [30:0] term3_imag = (swap_imag ? group3_real : group3_imag) ^ {31{negate_imag[2]}};
 
-    // Rotate the odd pair by (-j) to the power of the beat and add
-    wire signed [31:0] odd_pick_real = beat_index[0] ? odd_imag : odd_real;
-    wire signed [31:0] odd_pick_imag = beat_index[0] ? odd_real : odd_imag;
-    wire negate_real = beat_index[1];
-    wire negate_imag = beat_index[1] ^ beat_index[0];
-    wire signed [32:0] channel_sum_real = negate_real ? even_real - odd_pick_real : even_real + odd_pick_real;
-    wire signed [32:0] channel_sum_imag = negate_imag ? even_imag - odd_pick_imag : even_imag + odd_pick_imag;
+    // Sum the four groups in one carry-save tree; the carries complete the negations
+    wire signed [32:0] channel_sum_real = group0_real + $signed(term1_real) + $signed(term2_real)
+        + $signed(term3_real) + $signed({1'b0, negate_real[0]}) + $signed({1'b0, negate_real[1]})
+        + $signed({1'b0, negate_real[2]});
+    wire signed [32:0] channel_sum_imag = group0_imag + $signed(term1_imag) + $signed(term2_imag)
+        + $signed(term3_imag) + $signed({1'b0, negate_imag[0]}) + $signed({1'b0, negate_imag[1]})
+        + $signed({1'b0, negate_imag[2]});
 
     reg signed [32:0] sum_real;
     reg signed [32:0] sum_imag;

@@ -36,6 +36,8 @@ module pc_stage_two (
 
     wire bank_load = product_valid & (product_index == 2'd3);
     wire final_beat = beat_index == 2'd3;
+    wire beat_load = bank_load | beat_active;
+    wire [1:0] next_beat_index = bank_load ? 2'd0 : beat_index + {1'b0, beat_active};
 
     // Gate the tags and each data stage
     wire control_clk;
@@ -98,7 +100,7 @@ module pc_stage_two (
             collecting <= product_valid ? ~bank_load : collecting;
             bank_last <= bank_load ? product_last : bank_last;
             beat_active <= bank_load | (beat_active & ~final_beat);
-            beat_index <= bank_load ? 2'd0 : beat_index + {1'b0, beat_active};
+            beat_index <= next_beat_index;
             sum_valid <= beat_active;
             sum_last <= beat_active & final_beat & bank_last;
             output_valid <= sum_valid;
@@ -288,9 +290,9 @@ module pc_stage_two (
                 .clk(clk),
                 .run(run),
                 .scan_en(scan_en),
-                .beat_active(beat_active),
+                .beat_load(beat_load),
+                .next_beat_index(next_beat_index),
                 .sum_valid(sum_valid),
-                .beat_index(beat_index),
                 .scale(scale),
                 .group_values(column),
                 .channel(beat_data[36 * unit +: 36])

@@ -12,11 +12,13 @@ module pc_stage_two_round (
     // Round half to even, dropping 14 bits
     wire [21:0] quotient = scaled[35:14];
     wire round_up = scaled[13] & ((|scaled[12:0]) | scaled[14]);
-    wire [22:0] rounded = {quotient[21], quotient} + {22'd0, round_up};
 
-    // Saturate to 18 bits
-    wire too_high = ~rounded[22] & (|rounded[21:17]);
-    wire too_low = rounded[22] & ~(&rounded[21:17]);
-    assign result = too_high ? 18'h1FFFF : too_low ? 18'h20000 : rounded[17:0];
+    // Saturate to 18 bits from the quotient alone, so the increment runs in parallel.
+    // Rounding up the largest value in range would wrap, so it keeps that value.
+    wire too_high = ~quotient[21] & (|quotient[20:17]);
+    wire too_low = quotient[21] & ~(&quotient[20:17]);
+    wire at_top = quotient[17:0] == 18'h1FFFF;
+    wire [17:0] incremented = quotient[17:0] + {17'd0, round_up & ~at_top};
+    assign result = too_high ? 18'h1FFFF : too_low ? 18'h20000 : incremented;
 
 endmodule
