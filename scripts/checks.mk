@@ -1,0 +1,54 @@
+# Project checks beyond sign-off
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+# Inputs, by default the final views of the four-lane flow
+CHECK_VARIANT ?= lanes4
+CHECK_STAGES ?= $(CHECKS_ROOT)/build/flow/$(CHECK_VARIANT)
+CHECK_RTL ?= $(sort $(wildcard $(CHECKS_ROOT)/rtl/*.v))
+FINAL_NETLIST ?= $(CHECK_STAGES)/6_final.v
+FINAL_SPEF ?= $(CHECK_STAGES)/6_final.spef
+FINAL_GDS ?= $(CHECK_STAGES)/6_final.gds
+SCAN_REPORT ?= $(CHECKS_ROOT)/build/flow/logs/$(CHECK_VARIANT)/place.log
+RESET_X_NETLIST ?= $(FINAL_NETLIST)
+STALL_NETLIST ?= $(FINAL_NETLIST)
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF ?= $(FINAL_SPEF)
+POWER_STAGE ?= final
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
+.PHONY: own-checks check-reset-x check-stall check-power check-topmetal2 check-scan
+
+# Unknown control outputs after reset, on the RTL and on the netlist
+check-reset-x:
+	RESET_X_WORK=$(CHECKS_ROOT)/build/checks/reset_x/rtl $(CHECKS_ROOT)/scripts/check_reset_x.sh $(CHECK_RTL)
+	RESET_X_WORK=$(CHECKS_ROOT)/build/checks/reset_x/netlist $(CHECKS_ROOT)/scripts/check_reset_x.sh --netlist $(RESET_X_NETLIST)
+
+# Pipeline freeze in the cycle after a waiting beat
+check-stall:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_stall_response.py $(STALL_NETLIST)
+
+# Standard-cell power while stalled against full load
+check-power:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_stalled_power.py $(POWER_NETLIST) --stage $(POWER_STAGE) \
+	    $(if $(POWER_SPEF),--spef $(POWER_SPEF))
+
+# Nothing on TopMetal2, and wide top-metal lines kept apart
+check-topmetal2:
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_topmetal2.py $(FINAL_GDS)
+
+# Shift through every scan chain
+check-scan:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_scan_shift.py $(SCAN_NETLIST) $(if $(SCAN_REPORT),--report $(SCAN_REPORT))
+
+# Run every check even when one fails, then fail if any did
+own-checks:
+	@failed=""; \
+	for target in check-reset-x check-stall check-power check-topmetal2 check-scan; do \
+	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; echo "FAIL"; exit 1; fi; \
+	echo "own-checks: every check passed"; echo "PASS"
