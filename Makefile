@@ -1,0 +1,60 @@
+# Iliamna-PC build
+
+SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK := ihp-sg13g2
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/iliamna_pc.toml
+SIGNOFF_OUT := build/signoff
+PYTHON ?= python3
+
+.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run handoff clean
+
+all: help
+
+help:
+	@echo "make model      reference model self-test"
+	@echo "make cases      regenerate the testbench vectors from the model"
+	@echo "make bench      signoff lock, design and testbench checks"
+	@echo "make ci         what continuous integration runs"
+	@echo "make placed     synthesis, floorplan, grid and placement"
+	@echo "make signoff    every stage to GDS, the full sign-off and the own checks"
+
+include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
+
+# Reference model and vectors
+model:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# Function checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/mutants
+
+# Continuous integration: function, then the flow through global placement
+ci: model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	$(MAKE) ci-flow
+
+ci-flow: place
+	$(MAKE) check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/4_global_place.odb --out $(SIGNOFF_OUT)/early
+
+# Full sign-off from a clean checkout
+signoff: finish
+	$(MAKE) signoff-run own-checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/flow build/signoff build/checks

@@ -1,0 +1,87 @@
+# Iliamna-PC implementation flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+LANES ?= 4
+FLOW_VARIANT ?= lanes$(LANES)
+FLOW_BUILD := $(PROJECT_ROOT)/build/flow
+STAGE_DIR := $(FLOW_BUILD)/$(FLOW_VARIANT)
+FLOW_LOGS := $(FLOW_BUILD)/logs/$(FLOW_VARIANT)
+SYNTH_NETLIST ?= $(FLOW_BUILD)/results/ihp-sg13g2/iliamna_pc/$(FLOW_VARIANT)/1_2_yosys.v
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+OPENROAD ?= openroad
+FLOW_THREADS ?= 4
+
+# Synthesis through ORFS
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+    LANES=$(LANES) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
+
+# Views and threads
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) STAGE_DIR=$(STAGE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    SRAM_NAME=$(SRAM_NAME) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef \
+    SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib" \
+    FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib" \
+    FLOW_SDC=$(PROJECT_ROOT)/constraints/iliamna_pc.flow.sdc \
+    FLOW_THREADS=$(FLOW_THREADS)
+
+# Floorplan
+DELAY_LINE_PATTERN ?= *delay_line*
+CORNER_TURN_PATTERN ?= *corner_turn*
+SYNCHRONIZER_PATTERN ?= *reset_sync*
+FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=CoreSite \
+    CORE_UTILIZATION=0.54 CORE_MARGIN=10.0 \
+    SRAM_CHANNEL=90.0 SRAM_CORRIDOR=50.0 SRAM_HALO=10.0 \
+    DELAY_LINE_PATTERN="$(DELAY_LINE_PATTERN)" CORNER_TURN_PATTERN="$(CORNER_TURN_PATTERN)" \
+    SYNCHRONIZER_PATTERN="$(SYNCHRONIZER_PATTERN)"
+
+# Placement
+PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0
+
+# Repair
+REPAIR_ENV = SETUP_SLACK_MARGIN=0.0 HOLD_SLACK_MARGIN=0.03 \
+    DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
+
+define run_stage
+	mkdir -p $(STAGE_DIR) $(FLOW_LOGS)
+	$(FLOW_ENV) $(2) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(1).tcl
+endef
+
+synth-report: $(SYNTH_NETLIST)
+	$(call run_stage,synth_report,SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_VARIANT=$(FLOW_VARIANT))
+
+.PHONY: synth synth-report floorplan grid place repair detail placed check-floorplan
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(wildcard $(PROJECT_ROOT)/rtl/*.v) $(FLOW_DIR)/config.mk
+	$(ORFS_MAKE) $@
+
+$(STAGE_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl \
+    $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+	$(call run_stage,floorplan,$(FLOORPLAN_ENV))
+
+$(STAGE_DIR)/3_grid.odb: $(STAGE_DIR)/2_floorplan.odb $(FLOW_DIR)/grid.tcl
+	$(call run_stage,grid,)
+
+$(STAGE_DIR)/4_global_place.odb: $(STAGE_DIR)/3_grid.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl
+	$(call run_stage,place,$(PLACE_ENV))
+
+$(STAGE_DIR)/5_repair.odb: $(STAGE_DIR)/4_global_place.odb $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/tie_sharing.tcl
+	$(call run_stage,repair,$(REPAIR_ENV))
+
+$(STAGE_DIR)/6_placed.odb: $(STAGE_DIR)/5_repair.odb $(FLOW_DIR)/detail.tcl
+	$(call run_stage,detail,)
+
+# Floorplan and scan check, by default on the globally placed database that CI builds
+FLOORPLAN_CHECK_ODB ?= $(STAGE_DIR)/4_global_place.odb
+check-floorplan: $(FLOORPLAN_CHECK_ODB)
+	PLACED_ODB=$(FLOORPLAN_CHECK_ODB) $(OPENROAD) -exit -no_init -threads 1 $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+floorplan: $(STAGE_DIR)/2_floorplan.odb
+grid: $(STAGE_DIR)/3_grid.odb
+place: $(STAGE_DIR)/4_global_place.odb
+repair: $(STAGE_DIR)/5_repair.odb
+detail placed: $(STAGE_DIR)/6_placed.odb

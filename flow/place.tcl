@@ -1,0 +1,31 @@
+# Iliamna-PC global placement and scan stitching
+
+source $::env(FLOW_DIR)/views.tcl
+read_db $::env(STAGE_DIR)/3_grid.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routing layers and the router's reserve
+# Signals and clocks stay on Metal2 to Metal5. The placer judges congestion with this reserve, so it gets the
+# flat 0.3 that suits this kit's tracks; the router's larger per-layer reserves would make the placer inflate
+# cells and pack the rest too densely.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+# Place for timing and routability
+# A target density of 0.60 leaves room for scan, repair buffers and the clock tree around the channel mouths.
+global_placement -timing_driven -routability_driven \
+    -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
+
+# Stitch the scan chains by placement
+source $::env(FLOW_DIR)/scan_chains.tcl
+
+# Legalize, so that the cells leave the memory halos and the check sees legal rows
+detailed_placement
+
+# Stop on an unconstrained endpoint, an unmatched name, an illegal macro or an open supply
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/place_checks.tcl
+
+write_db $::env(STAGE_DIR)/4_global_place.odb
