@@ -186,7 +186,6 @@ module pc_bin_lane #(
     // Sum stage tags
     reg [SLOT_BITS-1:0] sum_offset;
     reg [3:0] sum_branch;
-    reg [3:0] sum_bin;
     reg [3:0] sum_row;
     reg [7:0] sum_history;
     reg sum_last;
@@ -204,7 +203,6 @@ module pc_bin_lane #(
             sum_valid <= 1'b0;
             sum_offset <= {SLOT_BITS{1'b0}};
             sum_branch <= 4'd0;
-            sum_bin <= 4'd0;
             sum_row <= 4'd0;
             sum_history <= 8'd0;
             sum_last <= 1'b0;
@@ -212,18 +210,16 @@ module pc_bin_lane #(
             sum_valid <= issue_valid;
             sum_offset <= issue_offset;
             sum_branch <= issue_branch;
-            sum_bin <= issue_bin;
             sum_row <= current_count[3:0];
             sum_history <= current_history;
             sum_last <= current_last;
         end
     end
 
-    wire [1:0] bin_column = sum_bin[1:0];
-    wire [1:0] bin_row = sum_bin[3:2];
-
     // Second pass: rotate column c by (-j)^(c * row) and add.
     // Negation is done by inversion, with the carries added once at the end.
+    // Each column decodes its own selects a cycle early and holds them behind a gate of its own, so
+    // synthesis keeps the copies apart and the bin select does not fan out to all four columns.
     wire [18:0] term_i [0:3];
     wire [18:0] term_q [0:3];
     wire [2:0] invert_count_i;
@@ -234,17 +230,46 @@ module pc_bin_lane #(
     genvar column;
     generate
         for (column = 0; column < 4; column = column + 1) begin : g_column
+            wire column_clk;
+
+            pc_clock_gate u_gate_column (
+                .clk(clk),
+                .enable(run & (issue_valid | sum_valid)),
+                .scan_en(scan_en),
+                .gated_clk(column_clk)
+            );
+
+            // Decode the rotation of this column
+            wire [1:0] next_rotation = column * issue_bin[3:2];
+
+            reg [1:0] bin_column;
+            reg swap;
+            reg column_invert_i;
+            reg column_invert_q;
+
+            always @(posedge column_clk or negedge rst_n_sync) begin
+                if (!rst_n_sync) begin
+                    bin_column <= 2'd0;
+                    swap <= 1'b0;
+                    column_invert_i <= 1'b0;
+                    column_invert_q <= 1'b0;
+                end else begin
+                    bin_column <= issue_bin[1:0];
+                    swap <= next_rotation[0];
+                    column_invert_i <= next_rotation[1];
+                    column_invert_q <= ^next_rotation;
+                end
+            end
+
             wire [4:0] value_index = 4 * column + bin_column;
             wire [31:0] value = operand_data[32*value_index+:32];
             wire [18:0] value_i = {{3{value[15]}}, value[15:0]};
             wire [18:0] value_q = {{3{value[31]}}, value[31:16]};
-            wire [1:0] rotation = column * bin_row;
-            wire swap = rotation[0];
             wire [18:0] chosen_i = swap ? value_q : value_i;
             wire [18:0] chosen_q = swap ? value_i : value_q;
 
-            assign invert_i[column] = (rotation == 2'd2) | (rotation == 2'd3);
-            assign invert_q[column] = (rotation == 2'd1) | (rotation == 2'd2);
+            assign invert_i[column] = column_invert_i;
+            assign invert_q[column] = column_invert_q;
             assign term_i[column] = chosen_i ^ {19{invert_i[column]}};
             assign term_q[column] = chosen_q ^ {19{invert_q[column]}};
         end

@@ -15,6 +15,7 @@ module pc_input_fifo (
 
     reg  [4:0]  write_pointer;
     reg  [4:0]  read_pointer;
+    reg  [15:0] read_select;
     wire [25:0] entry_word [0:15];
 
     // Occupancy from the pointers, wrap bit included
@@ -31,12 +32,14 @@ module pc_input_fifo (
         if (!rst_n_sync) begin
             write_pointer <= 5'd0;
             read_pointer <= 5'd0;
+            read_select <= 16'd1;
         end else begin
             if (write_accept) begin
                 write_pointer <= write_pointer + 5'd1;
             end
             if (read_accept) begin
                 read_pointer <= read_pointer + 5'd1;
+                read_select <= {read_select[14:0], read_select[15]};
             end
         end
     end
@@ -73,7 +76,19 @@ module pc_input_fifo (
         end
     endgenerate
 
-    // Present the oldest entry
-    assign head_entry = entry_word[read_pointer[3:0]];
+    // Present the oldest entry.
+    // A one-hot copy of the read pointer drives the head multiplexer, which keeps the pointer decode and its
+    // fan-out out of the path into the stage-one butterfly.
+    reg [25:0] head_word;
+    integer position;
+
+    always @(*) begin
+        head_word = 26'd0;
+        for (position = 0; position < 16; position = position + 1) begin
+            head_word = head_word | ({26{read_select[position]}} & entry_word[position]);
+        end
+    end
+
+    assign head_entry = head_word;
 
 endmodule

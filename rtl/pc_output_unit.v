@@ -31,16 +31,41 @@ module pc_output_unit (
     );
 
     // Decode the next beat into this unit's own selects.
-    // Each unit keeps a private copy behind its own gate, which keeps the select fan-out local.
+    // The real and imaginary selects sit behind gates of their own and the second swap is held inverted,
+    // so synthesis keeps every copy apart and no select drives more than two 31-bit operands.
+    wire real_select_clk;
+    wire imag_select_clk;
+
+    pc_clock_gate u_real_select_gate (
+        .clk(clk),
+        .enable(run & beat_load),
+        .scan_en(scan_en),
+        .gated_clk(real_select_clk)
+    );
+
+    pc_clock_gate u_imag_select_gate (
+        .clk(clk),
+        .enable(run & beat_load),
+        .scan_en(scan_en),
+        .gated_clk(imag_select_clk)
+    );
+
     reg swap_real;
     reg swap_imag;
+    reg straight_real;
+    reg straight_imag;
     reg [2:0] negate_real;
     reg [2:0] negate_imag;
 
-    always @(posedge sum_clk) begin
+    always @(posedge real_select_clk) begin
         swap_real <= next_beat_index[0];
-        swap_imag <= next_beat_index[0];
+        straight_real <= ~next_beat_index[0];
         negate_real <= {^next_beat_index, next_beat_index[0], next_beat_index[1]};
+    end
+
+    always @(posedge imag_select_clk) begin
+        swap_imag <= next_beat_index[0];
+        straight_imag <= ~next_beat_index[0];
         negate_imag <= {next_beat_index[1], next_beat_index[0], ^next_beat_index};
     end
 
@@ -57,10 +82,10 @@ module pc_output_unit (
     // Turn groups 1 to 3 by (-j) to the power of j times the beat
     wire [30:0] term1_real = (swap_real ? group1_imag : group1_real) ^ {31{negate_real[0]}};
     wire [30:0] term2_real = group2_real ^ {31{negate_real[1]}};
-    wire [30:0] term3_real = (swap_real ? group3_imag : group3_real) ^ {31{negate_real[2]}};
+    wire [30:0] term3_real = (straight_real ? group3_real : group3_imag) ^ {31{negate_real[2]}};
     wire [30:0] term1_imag = (swap_imag ? group1_real : group1_imag) ^ {31{negate_imag[0]}};
     wire [30:0] term2_imag = group2_imag ^ {31{negate_imag[1]}};
-    wire [30:0] term3_imag = (swap_imag ? group3_real : group3_imag) ^ {31{negate_imag[2]}};
+    wire [30:0] term3_imag = (straight_imag ? group3_imag : group3_real) ^ {31{negate_imag[2]}};
 
     // Sum the four groups in one carry-save tree; the carries complete the negations
     wire signed [32:0] channel_sum_real = group0_real + $signed(term1_real) + $signed(term2_real)

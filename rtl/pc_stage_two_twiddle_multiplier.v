@@ -52,7 +52,8 @@ module pc_stage_two_twiddle_multiplier #(
     reg [3:0] cosine_select;
     reg [3:0] sine_select;
     reg [3:0] select_negate;
-    reg [3:0] product_negate;
+    reg [2:0] product_negate;
+    reg product_keep;
 
     always @(posedge select_clk) begin
         cosine_select <= next_cosine_select;
@@ -110,16 +111,19 @@ module pc_stage_two_twiddle_multiplier #(
         imag_by_sine <= pick(sine_select, imag_by_784, imag_by_1448, imag_by_1892, wide_imag <<< 11);
         real_by_sine <= pick(sine_select, real_by_784, real_by_1448, real_by_1892, wide_real <<< 11);
         imag_by_cosine <= pick(cosine_select, imag_by_784, imag_by_1448, imag_by_1892, wide_imag <<< 11);
-        product_negate <= select_negate;
+        product_negate <= select_negate[2:0];
+        product_keep <= ~select_negate[3];
     end
 
-    // Add the signed terms; a negation is an inversion plus a carry in
+    // Add the signed terms; a negation is an inversion plus a carry in.
+    // The sign of the fourth term is held inverted so that it stays a flop of its own and does not share
+    // the fan-out of the first term's equal sign.
     wire signed [28:0] sum_real = $signed(real_by_cosine ^ {28{product_negate[0]}})
         + $signed(imag_by_sine ^ {28{product_negate[1]}})
         + $signed({28'd0, product_negate[0]}) + $signed({28'd0, product_negate[1]});
     wire signed [28:0] sum_imag = $signed(real_by_sine ^ {28{product_negate[2]}})
-        + $signed(imag_by_cosine ^ {28{product_negate[3]}})
-        + $signed({28'd0, product_negate[2]}) + $signed({28'd0, product_negate[3]});
+        + $signed(imag_by_cosine ^ {28{~product_keep}})
+        + $signed({28'd0, product_negate[2]}) + $signed({28'd0, ~product_keep});
 
     assign product_real = {sum_real, 2'b00};
     assign product_imag = {sum_imag, 2'b00};
