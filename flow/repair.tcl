@@ -14,6 +14,11 @@ source $::env(FLOW_DIR)/tie_sharing.tcl
 detailed_placement
 estimate_parasitics -placement
 
+# Buffer the ports, so that no port meets logic directly
+buffer_ports -inputs -outputs
+detailed_placement
+estimate_parasitics -placement
+
 # Fix slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

@@ -17,8 +17,8 @@ sdc = ["constraints/iliamna_pc.shift.sdc"]
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/iliamna_pc/lanes4/1_2_yosys.v"
-odb = "build/flow/final/iliamna_pc.odb"
-gds = "build/flow/final/iliamna_pc.gds"
+odb = "build/flow/lanes4/10_final.odb"
+gds = "build/flow/lanes4/10_final.gds"
 
 # Full-load window of the sustained run; the run also prints the stalled window
 [power]
@@ -32,3 +32,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and functional operation holds scan_en and test_mode low"
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer"
+
+# Test mode drives the reset pins directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives reset directly past the synchronizer, and scan shift holds it inactive"

@@ -1,0 +1,73 @@
+# Iliamna-PC clock tree, routing, finishing and views
+
+# Settings
+# flow.mk comes first and gives the stage folder, the views and the constraints.
+BACKEND_DESIGN ?= iliamna_pc
+BACKEND_THREADS ?= 8
+BACKEND_CPUS ?=
+KLAYOUT ?= klayout
+PLACED_ODB ?= $(STAGE_DIR)/6_placed.odb
+CLOCK_LATENCY_LIMIT ?= 2.7
+CLOCK_SKEW_LIMIT ?= 0.6
+MODE_SDCS ?= $(PROJECT_ROOT)/constraints/iliamna_pc.func.sdc $(PROJECT_ROOT)/constraints/iliamna_pc.shift.sdc
+SDC_SOURCES ?= $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl
+
+# Threads, optionally pinned to a CPU list (taskset -c)
+BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB)
+BACKEND_OPENROAD = $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS)) $(OPENROAD) -exit -no_init \
+    -threads $(BACKEND_THREADS)
+
+define run_backend
+	mkdir -p $(STAGE_DIR) $(FLOW_LOGS)
+	$(BACKEND_ENV) $(2) $(BACKEND_OPENROAD) -log $(FLOW_LOGS)/$(1).log $(3)
+endef
+
+FINAL_FILES := $(addprefix $(STAGE_DIR)/,10_final.odb 10_final.def 10_final.v \
+    $(BACKEND_DESIGN)_slow.spef $(BACKEND_DESIGN)_fast.spef $(BACKEND_DESIGN).sdc $(BACKEND_DESIGN).lef)
+VIEW_FILES := $(STAGE_DIR)/views/$(BACKEND_DESIGN)_slow.lib $(STAGE_DIR)/views/$(BACKEND_DESIGN)_fast.lib
+
+.PHONY: cts route finish gds views clock-report clock-report-cts
+cts: $(STAGE_DIR)/7_cts.odb
+route: $(STAGE_DIR)/9_route.odb
+finish: $(FINAL_FILES) $(STAGE_DIR)/10_final.gds
+gds: $(STAGE_DIR)/10_final.gds
+views: $(VIEW_FILES) $(STAGE_DIR)/$(BACKEND_DESIGN).lef $(STAGE_DIR)/$(BACKEND_DESIGN).sdc
+
+# Clock tree and repair
+$(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(BACKEND_SETUP) $(SDC_SOURCES)
+	$(call run_backend,cts,,$(FLOW_DIR)/cts.tcl)
+
+# Global and detailed routing
+$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_SETUP)
+	$(call run_backend,route,,$(FLOW_DIR)/route.tcl)
+
+# Final database, netlist, parasitics, constraints and abstract
+$(FINAL_FILES) &: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/finish.tcl $(BACKEND_SETUP)
+	$(call run_backend,finish,,$(FLOW_DIR)/finish.tcl)
+
+# Stream with the cells' and the SRAM's layouts
+$(STAGE_DIR)/10_final.gds: $(STAGE_DIR)/10_final.def $(FLOW_DIR)/stream_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py \
+	    -rd def_file=$(STAGE_DIR)/10_final.def -rd gds_file=$@ -rd design=$(BACKEND_DESIGN) \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
+	    -rd cell_gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds" \
+	    -rd platform_dir=$(PLATFORM_DIR) > $(FLOW_LOGS)/gds.log 2>&1 || (tail $(FLOW_LOGS)/gds.log; exit 1)
+
+# Timing models, one corner a session
+$(STAGE_DIR)/views/$(BACKEND_DESIGN)_%.lib: $(STAGE_DIR)/10_final.odb $(STAGE_DIR)/$(BACKEND_DESIGN).sdc \
+    $(FLOW_DIR)/timing_model.tcl
+	$(call run_backend,timing_model_$*,MODEL_CORNER=$*,$(FLOW_DIR)/timing_model.tcl)
+
+# Insertion delay, skew and clock slew, on the extracted layout or on the tree with placement estimates
+CLOCK_REPORT = $(BACKEND_ENV) CLOCK_MODE_SDCS="$(MODE_SDCS)" CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) \
+    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
+
+clock-report: $(FINAL_FILES)
+	$(CLOCK_REPORT) CLOCK_ODB=$(STAGE_DIR)/10_final.odb \
+	    CLOCK_SPEF_SLOW=$(STAGE_DIR)/$(BACKEND_DESIGN)_slow.spef \
+	    CLOCK_SPEF_FAST=$(STAGE_DIR)/$(BACKEND_DESIGN)_fast.spef \
+	    $(BACKEND_OPENROAD) $(PROJECT_ROOT)/scripts/clock_report.tcl
+
+clock-report-cts: $(STAGE_DIR)/7_cts.odb
+	$(CLOCK_REPORT) CLOCK_ODB=$< $(BACKEND_OPENROAD) $(PROJECT_ROOT)/scripts/clock_report.tcl

@@ -1,0 +1,95 @@
+# Routing
+
+source [file join [file dirname [file normalize [info script]]] backend_setup.tcl]
+
+load_stage $::env(STAGE_DIR)/7_cts.odb {slow fast}
+estimate_parasitics -placement
+read_built_constraints
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+report_corner_slack tree
+
+# Routing layers and reserves
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. Nothing routes above Metal5.
+set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Route globally
+pin_access
+global_route -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
+progress "global route done"
+estimate_parasitics -global_routing
+report_corner_slack global
+
+# Repair what the routed estimates break
+# Each repair is followed by a fresh global route, which takes about a minute here: the incremental router
+# stopped on congestion (GRT-0116) after the hold buffers of a first run.
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+if {$slew_violations + $cap_violations > 0} {
+    puts "REPAIR $slew_violations slew and $cap_violations capacitance violations"
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement
+    global_route -congestion_report_file $report_dir/global_route_congestion_design.rpt
+    estimate_parasitics -global_routing
+}
+
+# Hold keeps 0.1 ns in hand, since routed SRAM data inputs lost that much to extraction.
+set hold_margin 0.1
+set worst_setup [tcl::mathfunc::min {*}[lmap corner $stage_corners {sta::worst_slack -scene $corner -max}]]
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $stage_corners {sta::worst_slack -scene $corner -min}]]
+if {$worst_setup < 0.0 || $worst_hold < $hold_margin} {
+    puts [format "REPAIR setup %.3f ns, hold %.3f ns" $worst_setup $worst_hold]
+    repair_timing -setup_margin 0.0 -hold_margin $hold_margin -verbose
+    detailed_placement
+    global_route -congestion_report_file $report_dir/global_route_congestion_timing.rpt -verbose
+    estimate_parasitics -global_routing
+}
+report_corner_slack global_repaired
+progress "repair at global route done"
+
+# Protect long nets against antenna violations
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $report_dir/global_route_antennas.rpt
+progress "antennas repaired at global route"
+
+# Fill the rows before detailed routing
+# Plain fill cells only, since the decap cells break the Metal1 spacing rule next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement
+global_connect
+save_stage 8_global_route.odb
+
+# Route in detail
+set route_options [list -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -verbose 1]
+detailed_route {*}$route_options
+progress "detailed route done"
+
+# Repair antennas that the detailed wires still break, and route again
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_options
+    incr rounds
+    progress "antenna round $rounds done"
+}
+
+# Checks
+set antenna_count [check_antennas -report_file $report_dir/route_antennas.rpt]
+set report [open $report_dir/route_drc.rpt]
+set drc_count [regexp -all {violation type} [read $report]]
+close $report
+puts "ROUTE drc violations $drc_count, antenna violations $antenna_count"
+if {![design_is_routed]} {
+    error "some nets are not routed"
+}
+check_placement
+report_design_area
+save_stage 9_route.odb
