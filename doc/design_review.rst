@@ -4,7 +4,9 @@ Iliamna-PC design review
 Before design work, the plan was checked by working concrete cases through it: ordinary operation, limits, errors and mode changes, and the area, timing and clock budgets.
 Each finding below comes with the case that fails without its fix.
 The specification carries every fix.
-Bench runs are named by their testbench argument, and the model test is ``python3 model/test_model.py``.
+Bench runs are named by their testbench argument (``+test=NAME``, with the seeds 1 to 3 for the backpressure run), and the model test is ``python3 model/test_model.py``.
+Every bench run compares each output beat with the model bit for bit.
+Where a row's coverage is only planned, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -14,23 +16,23 @@ Bench runs are named by their testbench argument, and the model test is ``python
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - With samples 4 cycles apart, groups 0 to 2 of sample n+1 reach the operand register while the lanes still read sample n from it, so 12 of the 16 bins are wrong at every spacing from 4 to 6 cycles.
      - breaks the design
      - A 384-bit collection register holds groups 0 to 2, and the operand register is loaded whole when group 3 completes.
-     - test=workload, test=gaps (spacings 4 to 7), bit-exact against the model
+     - test=workload, test=gaps (spacings 4 to 7), test=backpressure at three seeds
    * - R2
      - The same overlap in stage two: group 0 of vector n+1 lands while beats 1 to 3 of vector n are still being formed, so channels 4 to 15 are wrong at full rate.
      - breaks the design
      - A collection register for groups 0 to 2, copied with group 3 into a second bank that the output units read.
-     - test=workload, test=gaps, every channel of every beat compared
+     - test=workload, test=gaps, test=backpressure, every channel of every beat compared
    * - R3
      - With the taps newest first, a forward DFT, bin k delayed by k samples and a unit ramp, the filter matches the reversed code.
        A unit Frank echo gives zero in every channel at n = 255 and a peak of 255 at n = 256 in channel 1, and a bit-exact bench cannot see this.
      - breaks the function
      - Branch k takes bin (k+1) mod 16 (Frank) or (k+9) mod 16 (P4), with the zero-Doppler ramp W\ :sup:`k` (Frank) or W\ :sup:`k` exp(-j theta(15-k)) (P4), derived from the code definitions in the specification.
-     - model test (Frank and P4 echoes peak at 256 in channel 0 at n = 255, zero in the other channels, the reversed choice shown to fail, +16 cycles per code peaking in channel 15), test=config with both codes
+     - model test (Frank and P4 echoes peak at 256 in channel 0 at n = 255, zero in the other channels, the reversed choice shown to fail, +16 cycles per code peaking in channel 15), test=config with both codes, test=gaps with a P4 window that uses every tap
    * - R4
      - Stage two keeps 11 twiddle fraction bits, so dropping only three output bits saturates every output once a bin exceeds 512.
      - breaks the design
@@ -40,17 +42,18 @@ Bench runs are named by their testbench argument, and the model test is ``python
      - A detector that holds TREADY low until it sees TVALID, as AXI4-Stream allows, never receives a beat if TREADY alone freezes the pipeline, so the FIFO overflows and nothing leaves.
      - breaks a requirement
      - The stall flop registers TVALID high with TREADY low, the freeze follows one cycle later, and one skid register takes the beat produced in that cycle.
-     - test=wait_valid, test=backpressure
+     - test=wait_valid, test=backpressure at three seeds.
+       The own stall-response check (every pipeline register and SRAM enable frozen one cycle after a waiting beat) has passed on the synthesized netlist. Its run on the final netlist is planned and not yet done.
    * - R6
-     - At full rate with one stall cycle, the next sample finds the FIFO empty but its slot starts a cycle late, so a latency counted from every handshake reads 24, then 25, and up to 33 at LANES = 2.
+     - At full rate with one stall cycle, the next sample finds the FIFO empty but its slot starts a cycle late, so a latency counted from every handshake reads one cycle more than the fixed figure, then two, and passes the limit of 28 at LANES = 2.
      - breaks a requirement
      - The slot-start rule is stated, and the latency is counted only for a sample whose slot starts in the cycle after its handshake.
-     - test=backpressure checks every sample's slot and output time against the rule, and every run prints FIGURE latency_cycles
+     - test=backpressure checks every sample's slot and output time against the rule. The bench measures 22 cycles (FIGURE latency_cycles), and the goal latency_spread holds it constant.
    * - R7
      - Back-to-back windows at full rate with 48 stall cycles each: the backlog of the first carries into the second, and the FIFO overflows about 15 stall cycles into the second window.
      - breaks a requirement
      - The sender leaves an idle gap after every TLAST sample and every configuration packet, stated in the specification with the FIFO budget.
-     - test=windows (48 stall cycles per window at the stated gap without overflow, and one case beyond the budget that sets stat_overflow and drops a counted sample)
+     - test=windows (back-to-back windows with 48 stall cycles each at the stated gap, no overflow), test=overflow (beyond the budget, stat_overflow set and one counted sample dropped)
    * - R8
      - Packet P1 waits for its commit, packet P2 arrives and is rejected but has already written the shadow registers, so the commit activates P2 or a mix of both.
      - breaks the design
@@ -60,7 +63,8 @@ Bench runs are named by their testbench argument, and the model test is ``python
      - The taps of the next sample are fetched during the current slot. A commit or a reset then clears the history, and the first new sample uses stale taps.
      - breaks a requirement
      - Masks are applied where a tap or delayed bin is used, from the history depth of the slot that uses it.
-     - test=config and test=reset (packet and reset in mid-traffic with no TLAST before them), model test (history clears)
+     - test=config and test=reset (packet and reset in mid-traffic with no TLAST before them), model test (history clears).
+       The own four-state check after reset has passed on the RTL and the synthesized netlist. Its run on the final netlist is planned and not yet done.
    * - R10
      - A ramp product of (-32768, -32768) times (-2048, -2048) rounds to 65536 and wraps at 17 bits, and a unit phasor does not fit the table at the scale 2\ :sup:`11`.
      - risk
@@ -70,10 +74,12 @@ Bench runs are named by their testbench argument, and the model test is ``python
      - About 6,700 scan flip-flops at 63.5 um\ :sup:`2` leave 0.07 mm\ :sup:`2` for 24,000 other cells if the cells total 0.50 mm\ :sup:`2`. A realistic 0.70 mm\ :sup:`2` puts the planned die at 63% utilization, with the far pin channel 3.2 mm from the clock pin.
      - risk to sign-off
      - The die is sized at RTL freeze from the synthesized area (about 2,070 by 1,380 um expected), corridors open both ends of every pin channel, and each clock gate drives one strong buffer beside it.
-     - trial synthesis (cell count and area), placement (utilization)
+     - trial synthesis (run record *Trial synthesis and the lane count*), 52,830 cells and 808,763 um\ :sup:`2` at RTL freeze.
+       The placement run of the four-lane flow gives a die of 2,118 by 1,412 um at 54.26% starting utilization, and its floorplan and scan check passes on the placed database.
+       The own insertion-delay and skew measurement on the routed design is planned and not yet recorded.
    * - S1
      - With the 52-cycle gap of the first plan, window A can put all 48 of its stall cycles on its last beat, after its last sample.
-       Those stalls freeze window B's first slots for about 21 cycles, B then adds its own 48 stall cycles, and the FIFO overflows although each window keeps its budget.
+       Those stalls freeze window B's first slots for about 20 cycles, B then adds its own 48 stall cycles, and the FIFO overflows although each window keeps its budget.
      - breaks a requirement
      - The gap is derived from the latency limit, the remaining beats, the stall budget and the commit wait, and set to 80 cycles.
      - test=windows (the stall pattern of this case at the 80-cycle gap)

@@ -228,7 +228,7 @@ A running cycle is one in which the pipeline is not frozen.
 Beat 0 becomes visible a fixed number of running cycles after the slot start, and beats 1 to 3 follow in the next running cycles.
 
 For a sample whose slot starts in cycle H+1 with no freeze in between, beat 0 is first visible in cycle H+L.
-The latency L is constant and at most 28 cycles (23 by design at LANES = 4).
+The latency L is constant and at most 28 cycles. It is 22 cycles at LANES = 4 and 26 at LANES = 2.
 The testbench measures it and prints it as ``FIGURE latency_cycles``.
 
 At full rate the block accepts one sample and delivers one vector every 4 cycles (33.3 MSa/s at 133.3 MHz), or every 8 cycles at LANES = 2 (16.7 MSa/s).

@@ -3,7 +3,7 @@ Iliamna-PC specification
 
 Iliamna-PC is a pulse compressor with a Doppler bank for a marine radar receiver.
 It correlates a stream of complex 12-bit samples with a length-256 Frank or P4 code, built as 16 groups of 16 phases, and splits every compressed range sample into 16 Doppler channels.
-It is one flat block on IHP SG13G2 with a single 133.3 MHz clock (7.5 ns), about 31,000 standard cells and eight two-port 256x32 SRAMs.
+It is one flat block on IHP SG13G2 with a single 133.3 MHz clock (7.5 ns), about 53,000 standard cells and eight two-port 256x32 SRAMs.
 The block takes one sample and delivers one 16-channel vector every four cycles (33.3 MSa/s).
 
 The ports, packet formats and every case where two requests meet are given in the interface description.
@@ -257,12 +257,12 @@ The slot's cycles 1 to SLOT-1 are the next SLOT-1 running cycles.
 Beat 0 of the vector becomes visible on m_axis_tvalid a fixed number of running cycles after the slot start, and beats 1 to 3 follow in the next running cycles.
 
 The *processing latency* L is the number of cycles from the input handshake (cycle H) to the first cycle in which beat 0 is visible, for a sample whose slot starts in cycle H+1 and with no freeze in between.
-The design gives L = 23 at LANES = 4, and L must not exceed 28.
+The RTL gives L = 22 at LANES = 4 and L = 26 at LANES = 2, and L must not exceed 28.
 L is constant, and the testbench checks every sample against the slot-start rule and prints the measured value as ``FIGURE latency_cycles``.
 
-.. list-table:: Pipeline at LANES = 4 (sample handshake in cycle H)
+.. list-table:: Pipeline at LANES = 4 (sample handshake in cycle H, no freeze)
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 16 62 22
 
    * - Cycles
      - Step
@@ -271,41 +271,63 @@ L is constant, and the testbench checks every sample against the slot-start rule
      - handshake, sample written to the FIFO
      - FIFO entry
    * - H+1
-     - slot start, sample register loaded
-     - slot cycle 0
-   * - H+2 to H+4
-     - group 0 butterfly, two-stage twiddle multiply, rounding
-     - Z of group 0
+     - slot start with the sample at the FIFO head, tap group 0 selected and masked (tap 0 straight from the head), stage-one butterfly
+     - butterfly outputs of group 0
+   * - H+2 to H+3
+     - two-stage twiddle multiply of group 0
+     - twiddle products
+   * - H+4
+     - rounding to 16 bits
+     - Z of group 0 in the collection register
    * - H+5 to H+7
-     - groups 1 to 3, one per cycle
+     - groups 1 to 3, one per cycle, and in H+7 the lanes also decode their first branch and issue its corner-turn read
      - operand register
-   * - H+8 to H+9
-     - second pass and rounding in the lanes (branch group 0)
-     - B of branch group 0
-   * - H+10
-     - corner-turn select and mask
+   * - H+8
+     - second pass in the lanes for branch group 0, corner-turn read data captured at the SRAM pins
+     - sums of branch group 0
+   * - H+9
+     - rounding and saturation to 16 bits, choice of live or stored bin, history mask, ramp entry
      - D of branch group 0
-   * - H+11 to H+13
-     - two-stage ramp multiply, rounding and saturation
-     - A of branch group 0
-   * - H+14 to H+16
-     - stage-two butterfly and twiddle multiply for group 0
-     - V of group 0
-   * - H+17 to H+19
-     - groups 1 to 3, copy to the second bank
-     - bank
-   * - H+20 to H+21
-     - output units, scaling, rounding and saturation for beat 0
-     - beat 0
+   * - H+10 to H+11
+     - two-stage ramp multiply
+     - ramp products
+   * - H+12
+     - rounding and saturation to 17 bits
+     - A of branch group 0 in the lane output registers
+   * - H+13
+     - stage-two butterfly of group 0, twiddle selects decoded
+     - U of group 0
+   * - H+14
+     - twiddle multiples chosen
+     - partial twiddle products
+   * - H+15
+     - twiddle terms added
+     - V of group 0 in the collection register
+   * - H+16 to H+18
+     - groups 1 to 3, one per cycle, with group 3 loading the second bank while the output units decode the selects of beat 0
+     - second bank
+   * - H+19
+     - output units sum the four groups of beat 0
+     - C of beat 0
+   * - H+20
+     - scaling by 2\ :sup:`s`, rounding and saturation to 18 bits
+     - OUT of beat 0
+   * - H+21
+     - beat 0 leaves stage two and is loaded into the output register
+     - output register
    * - H+22
-     - output register loaded
-     - m_axis_tvalid high in H+23
+     - m_axis_tvalid high
+     - beat 0 visible
+
+The latency splits into four parts: one cycle for the FIFO and the slot start, 12 running cycles from the slot start to group 0 at the output of the lanes (H+13), 8 from group 0 to beat 0 at the output of stage two (H+21), and one cycle for the output register.
 
 At full rate a new slot starts every four cycles and the result port carries one beat in every cycle.
 A freeze delays every later slot of the window by its length, until an input gap absorbs the delay.
 
-At LANES = 2 the front passes one group every other running cycle, so the latency is about four cycles longer.
-It must also be constant and at most 28.
+At LANES = 2 the latency is 26.
+The lanes finish a branch group over two cycles, and a hold register pairs their outputs, so the front takes 13 running cycles to group 0.
+Stage two receives a group every other running cycle, so the back takes 11 running cycles to beat 0.
+These figures are read from the RTL, because the top-level testbench runs only LANES = 4.
 
 
 Backpressure and the freeze
@@ -346,14 +368,14 @@ The FIFO is sized for this budget only if you keep these obligations as the send
 At full rate every frozen cycle adds a quarter sample to the backlog, so 48 stall cycles queue 12 samples.
 With the sample that has just been accepted and one commit marker, the FIFO holds at most 14 entries.
 The backlog drains only in input gaps, and a window's stalls can happen after its last sample, while its last vectors leave.
-The last beat of a window leaves at most L + 3 + 48 cycles after the handshake of its TLAST sample, which is 74 cycles at the design latency of 23 and 79 at the limit of 28.
+The last beat of a window leaves at most L + 3 + 48 cycles after the handshake of its TLAST sample, which is 73 cycles at the latency of 22 and 79 at the limit of 28.
 After a configuration packet the marker waits until the pipeline is empty, and the commit itself takes up to two more cycles.
 The packet's own 17 beats cover that wait at least partly, and a gap of 80 cycles covers the drain, the commit and one cycle of margin at any legal latency.
 The next window then starts with an empty FIFO, an empty pipeline and its own 48 stall cycles.
 
 A shorter gap is not safe.
 At a gap of 52 cycles, let window A put all 48 of its stall cycles on its last beat.
-Window B's first sample arrives 53 cycles after A's TLAST sample, and A's stalls go on freezing the pipeline for another 21 cycles, so B's first 5 or 6 samples queue.
+Window B's first sample arrives 53 cycles after A's TLAST sample, and A's stalls go on freezing the pipeline for another 20 cycles, so B's first 5 or 6 samples queue.
 B's own 48 stall cycles add 12 more, and the FIFO overflows.
 
 At LANES = 2 each frozen cycle adds one eighth of a sample, so the same gap keeps the FIFO at 9 entries or fewer.
@@ -468,40 +490,81 @@ It does not change any result, so the reference model is the same for both.
    * - LANES
      - Slot
      - Rate
+     - Latency
      - Delay line
      - Corner turn
    * - 4
      - 4 cycles
      - 33.3 MSa/s
+     - 22 cycles
      - four banks of 64 samples
      - four memories of 4 bins, address {k mod 4, n mod 16}
    * - 2
      - 8 cycles
      - 16.7 MSa/s
+     - 26 cycles
      - two banks of 128 samples, bank (n/128) mod 2, address n mod 128
      - two memories of 8 bins, address {k mod 8, n mod 16}
 
 Stage one and stage two keep their three multipliers in both cases.
-LANES = 2 is the accepted fallback if trial synthesis shows that four lanes are too large, and the value chosen is the one whose cell count lies nearest 31,000.
+LANES = 2 was the accepted fallback if trial synthesis showed four lanes to be too large.
+Trial synthesis gave about 54,000 cells at LANES = 4 and 42,000 at LANES = 2 (run record *Trial synthesis and the lane count*).
+Both lie above the planned 31,000, and LANES = 2 would halve the rate below the specification's 33.3 MSa/s, so LANES is 4.
+The netlist at RTL freeze has 52,830 cells, within the specification's ceiling of 62,000.
 
 
 Floorplan
 ---------
 
 The die is a rectangle 3 wide by 2 high.
-Its size is set at RTL freeze from the synthesized area, for a starting utilization of 54%:
+Its size was set at RTL freeze from trial synthesis, for a starting utilization of 54%, counted as the synthesized standard-cell area plus the SRAM area over the core area:
 
    A\ :sub:`core` = (A\ :sub:`cells` + A\ :sub:`SRAM`) / 0.54, and the die height H solves (1.5 H - 2m)(H - 2m) = A\ :sub:`core`, with W = 1.5 H.
 
-Here A\ :sub:`SRAM` is 8 x 702.83 x 136.97 um\ :sup:`2` = 0.770 mm\ :sup:`2`, m is the core margin on each side, and W and H are rounded up to the site grid.
-With the estimate of about 0.70 mm\ :sup:`2` of cells and m = 20 um, the die is about 2,070 by 1,380 um.
-The flow computes the size from the synthesized netlist.
+Here m is the core margin of 10 um on each side, and H is rounded to an even micron so that W is a whole micron.
+The cell area is taken after the mapper's buffers are removed, because the flow removes them before placement.
+
+.. list-table:: Die size at LANES = 4
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - A\ :sub:`cells`
+     - 808,763 um\ :sup:`2`
+     - 52,830 synthesized cells
+   * - A\ :sub:`SRAM`
+     - 770,133 um\ :sup:`2`
+     - 8 x 702.83 x 136.97 um\ :sup:`2` (96,267 um\ :sup:`2` each)
+   * - A\ :sub:`core`
+     - 2,923,881 um\ :sup:`2`
+     - (808,763 + 770,133) / 0.54
+   * - H
+     - 1,412.00 um
+     - 1,412.83 um, rounded to an even micron
+   * - W
+     - 2,118.00 um
+     - 1.5 H
+   * - Core
+     - 2,097.60 by 1,387.26 um
+     - the die less the margin, with its corners snapped to the 0.48 um sites and 3.78 um rows
+   * - Starting utilization
+     - 54.26%
+     - 1,578,896 um\ :sup:`2` over 2,909,917 um\ :sup:`2`
+
+These figures come from the trial synthesis at RTL freeze, and the README names the run.
+The utilization lies slightly above 54% because H is rounded down.
+Note that the flow computes the size from the synthesized netlist that it is given, so a synthesis that differs from the one at RTL freeze changes the die.
 
 The eight SRAM strips (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) form four facing pairs, one in each corner.
 The outer strip of a pair lies along the north or south core edge.
-The inner strip faces it across a shared pin channel of about 90 um, which holds the address, write-data and read-capture registers of both memories.
+The inner strip faces it across a pin channel, which holds the address, write-data and read-capture registers of both memories.
+The channel is planned at 90 um, and because the macros snap to the rows it is 93.6 um in the north pairs and 89.8 um in the south pairs.
 The delay-line pairs (DL0 and DL1 northwest, DL2 and DL3 southwest) serve stage one, and the corner-turn pairs (CT0 and CT1 northeast, CT2 and CT3 southeast) serve the lanes.
-Corridors of about 50 um are left between the pairs and the west and east core edges, so every pin channel is open at both ends.
+Corridors are left between the pairs and the west and east core edges, so every pin channel is open at both ends.
+They are planned at 50 um and are 49.9 um on the west side and 50.3 um on the east side after snapping to the sites.
+A halo of 10 um around every strip is kept free of cells.
 
 Signals cannot cross a strip from north to south, so each pin channel is entered from its ends.
 The logic sits in the middle band and the centre columns:
@@ -540,8 +603,8 @@ Power grid
 ----------
 
 * Metal1 followpins along the standard-cell rows.
-* Metal5 straps running east to west, which cross and connect the SRAMs' Metal4 supply pins.
-* TopMetal1 straps running north to south, which are also the block's supply pins.
+* TopMetal1 straps 6 um wide running north to south, VDD and VSS alternating, each net on a 75.6 um pitch, connected down to the followpins by via stacks. These straps are also the block's supply pins.
+* Over each SRAM, Metal5 straps 2 um wide on a 20 um pitch, which cross and connect the SRAM's Metal4 supply pins and are connected up to TopMetal1.
 
 TopMetal2 belongs to the chip and stays empty.
 Signals and clocks are routed on Metal1 to Metal5.

@@ -49,6 +49,13 @@ set b [expr {-5.0 * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
 set die_height [expr {2.0 * round($die_height / 2.0)}]
+
+# Keep the outline fixed at RTL freeze
+# Later netlists differ slightly in area, and the hand-off outline must not follow them.
+if {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne ""} {
+    puts [format "Computed die height %.2f um, fixed at %.2f um" $die_height $::env(DIE_HEIGHT)]
+    set die_height $::env(DIE_HEIGHT)
+}
 set die_width [expr {1.5 * $die_height}]
 puts [format "Die %.2f x %.2f um for %.0f um2 of core at %.0f%%" \
     $die_width $die_height $core_target [expr {100.0 * $utilization}]]
