@@ -59,23 +59,46 @@ synth-report: $(SYNTH_NETLIST)
 .PHONY: synth synth-report floorplan grid place repair detail placed check-floorplan
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(wildcard $(PROJECT_ROOT)/rtl/*.v) $(FLOW_DIR)/config.mk
+# Content stamps
+# A stage is redone when the content of its scripts or settings changes, not their dates: each stamp holds
+# the checksums of a stage's inputs and is rewritten only when they differ, so its date moves only then.
+STAMP_DIR := $(STAGE_DIR)/stamps
+SDC_FILES := $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
+
+define stamp_rule
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)) $(FLOW_DIR)/config.mk $(SDC_FILES),LANES=$(LANES)))
+$(eval $(call stamp_rule,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(FLOORPLAN_ENV)))
+$(eval $(call stamp_rule,grid,$(FLOW_DIR)/grid.tcl,))
+$(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))
+$(eval $(call stamp_rule,repair,$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/tie_sharing.tcl,$(REPAIR_ENV)))
+$(eval $(call stamp_rule,detail,$(FLOW_DIR)/detail.tcl,))
+
+# Stages
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	$(ORFS_MAKE) $@
 
-$(STAGE_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl \
-    $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+$(STAGE_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMP_DIR)/floorplan.sha
 	$(call run_stage,floorplan,$(FLOORPLAN_ENV))
 
-$(STAGE_DIR)/3_grid.odb: $(STAGE_DIR)/2_floorplan.odb $(FLOW_DIR)/grid.tcl
+$(STAGE_DIR)/3_grid.odb: $(STAGE_DIR)/2_floorplan.odb $(STAMP_DIR)/grid.sha
 	$(call run_stage,grid,)
 
-$(STAGE_DIR)/4_global_place.odb: $(STAGE_DIR)/3_grid.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl
+$(STAGE_DIR)/4_global_place.odb: $(STAGE_DIR)/3_grid.odb $(STAMP_DIR)/place.sha
 	$(call run_stage,place,$(PLACE_ENV))
 
-$(STAGE_DIR)/5_repair.odb: $(STAGE_DIR)/4_global_place.odb $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/tie_sharing.tcl
+$(STAGE_DIR)/5_repair.odb: $(STAGE_DIR)/4_global_place.odb $(STAMP_DIR)/repair.sha
 	$(call run_stage,repair,$(REPAIR_ENV))
 
-$(STAGE_DIR)/6_placed.odb: $(STAGE_DIR)/5_repair.odb $(FLOW_DIR)/detail.tcl
+$(STAGE_DIR)/6_placed.odb: $(STAGE_DIR)/5_repair.odb $(STAMP_DIR)/detail.sha
 	$(call run_stage,detail,)
 
 # Floorplan and scan check, by default on the globally placed database that CI builds
