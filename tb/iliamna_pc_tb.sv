@@ -88,6 +88,7 @@ module iliamna_pc_tb;
     bit stall_window [MAX_IN];
     int reset_offset [MAX_IN];
     int reset_length [MAX_IN];
+    bit reset_test [MAX_IN];
     bit drop_beat [MAX_IN];
     bit cfg_beat [MAX_IN];
     int load_first;
@@ -105,6 +106,8 @@ module iliamna_pc_tb;
     bit hold_input;
     int reset_from;
     int reset_to;
+    bit reset_in_test;
+    int release_cycles;
     int stall_from;
     int stall_to;
     bit stall_measured;
@@ -279,6 +282,7 @@ module iliamna_pc_tb;
             end else if (kind == "reset" && fields == 4 && second >= 1 && first + 1 < in_count) begin
                 reset_offset[first] = second;
                 reset_length[first] = third;
+                reset_test[first] = (line.len() > 5 && line.substr(line.len() - 5, line.len() - 2) == "test");
                 stall_total += second + third;
             end else if (kind == "drop" && fields == 2 && in_user[first] == 0) begin
                 drop_beat[first] = 1;
@@ -306,6 +310,7 @@ module iliamna_pc_tb;
             stall_window[beat] = 0;
             reset_offset[beat] = 0;
             reset_length[beat] = 0;
+            reset_test[beat] = 0;
             drop_beat[beat] = 0;
             cfg_beat[beat] = 0;
         end
@@ -368,6 +373,8 @@ module iliamna_pc_tb;
         hold_input = 0;
         reset_from = 1;
         reset_to = 8;
+        reset_in_test = 0;
+        release_cycles = SYNC_CYCLES;
         stall_from = NEVER;
         stall_to = NEVER;
         stall_measured = 0;
@@ -417,6 +424,9 @@ module iliamna_pc_tb;
         upcoming = cycle + 1;
         in_reset = (upcoming >= reset_from && upcoming <= reset_to);
         rst_n = !in_reset;
+
+        // Test mode around a test-mode reset, dropped only once the synchronizer has released too
+        test_mode = reset_in_test && upcoming >= reset_from - 1 && upcoming <= reset_to + SYNC_CYCLES + 2;
 
         // Input stream
         if (hold_input && upcoming > reset_to) hold_input = 0;
@@ -635,7 +645,12 @@ module iliamna_pc_tb;
             reset_from = cycle + reset_offset[beat];
             reset_to = reset_from + reset_length[beat] - 1;
             hold_input = 1;
-            $display("cycle %0d: reset for %0d cycles from cycle %0d", cycle, reset_length[beat], reset_from);
+            reset_in_test = reset_test[beat];
+            release_cycles = reset_in_test ? 0 : SYNC_CYCLES;
+            if (reset_in_test)
+                $display("cycle %0d: reset for %0d cycles from cycle %0d in test mode", cycle, reset_length[beat], reset_from);
+            else
+                $display("cycle %0d: reset for %0d cycles from cycle %0d", cycle, reset_length[beat], reset_from);
         end
 
         // Next beat
@@ -684,11 +699,14 @@ module iliamna_pc_tb;
             end
             since_release++;
 
-            // Input ready stays low for the synchronizer cycles, then high until the next reset
-            if (since_release <= SYNC_CYCLES && s_axis_tready !== 1'b0)
+            // Input ready stays low for the synchronizer cycles, then high until the next reset.
+            // Test mode bypasses the synchronizer, so ready rises in the first cycle after the release.
+            if (since_release <= release_cycles && s_axis_tready !== 1'b0)
                 report_error("s_axis_tready high before the reset synchronizer released");
-            if (since_release > SYNC_CYCLES && s_axis_tready !== 1'b1)
-                report_error("s_axis_tready low outside reset");
+            if (since_release > release_cycles && s_axis_tready !== 1'b1) begin
+                if (release_cycles == 0) report_error("s_axis_tready low after a reset in test mode");
+                else report_error("s_axis_tready low outside reset");
+            end
             if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1) report_error("m_axis_tvalid is unknown");
 
             // A cycle after a waiting beat is frozen

@@ -143,8 +143,8 @@ class Case:
     def stall(self, beat, offset, length, window=False):
         self.events.append(f"stall {beat} {offset} {length}" + (" window" if window else ""))
 
-    def reset(self, beat, offset=2, length=4):
-        self.events.append(f"reset {beat} {offset} {length}")
+    def reset(self, beat, offset=2, length=4, test_mode=False):
+        self.events.append(f"reset {beat} {offset} {length}" + (" test" if test_mode else ""))
         self.resets.add(beat)
 
     def drop(self, beat):
@@ -341,7 +341,7 @@ def case_fullscale():
 
 # Reset in mid-traffic, and a beat in the first ready cycle after it
 def case_reset():
-    case = Case("reset", 91, "resets of 4 cycles in mid-traffic and during a stall")
+    case = Case("reset", 91, "resets of 4 cycles in mid-traffic, during a stall and in test mode")
     case.packet(P4, 2, ramp_table(P4, 0.25), gap=4)
     case.packet(FRANK, 0, ramp_table(FRANK), gap=PACKET_GAP, entries=5, malformed=True)
     first, _ = case.window(40, amplitude=500, first_gap=PACKET_GAP, last=False)
@@ -349,7 +349,11 @@ def case_reset():
     first, _ = case.window(40, first_gap=0, last=False)
     case.stall(first + 10, 1, 20)
     case.reset(first + 13, offset=2)
-    case.window(40, first_gap=0)
+    first, _ = case.window(40, first_gap=0, last=False)
+
+    # Test mode bypasses the synchronizer, so the next beat is taken in the first cycle after the release
+    case.reset(first + 20, offset=2, test_mode=True)
+    case.window(24, first_gap=0)
     return case
 
 

@@ -1,0 +1,144 @@
+Iliamna-PC verification
+=======================
+
+Iliamna-PC is checked against its bit-exact reference model, model/pc_model.py, at every level from the arithmetic to the routed netlist.
+The model is tested on its own first, the self-checking testbench then compares every output beat of the RTL with it, and the project's own scripts check the netlist and the layout for what a functional simulation cannot see.
+The sign-off tool adds line and branch coverage, a mutant check on the RTL and gate-level runs of the same testbench.
+
+
+Reference model
+---------------
+
+You run the model's self-test with ``make model`` (model/test_model.py).
+It checks the rounding and saturation helpers against exact fractions, the twiddle and ramp tables against their definitions, and the fixed-point path against floating point for unit echoes of both codes with and without Doppler.
+It also checks saturation at each rounding point, the history clears, the configuration rules (every kind of dropped packet), the packing of the output beats, and that LANES does not change any result.
+The test prints one line for each check and fails if any check fails.
+
+
+Testbench
+---------
+
+The testbench tb/iliamna_pc_tb.sv drives the block only through its ports.
+Each run reads three files from tests/cases/, written by tests/gen_cases.py from the model: the input beats with their idle gaps, the expected output beats, and the events of the run (stalls on the result port, resets, dropped samples and dropped packets).
+You regenerate the files with ``make cases`` after any change to the model or to the generator, and commit them with it.
+
+In every run the testbench checks the following:
+
+* every transferred beat and its m_axis_tlast against the model, bit for bit,
+* the slot-start rule and a constant latency, learned from the first vector and then applied to every beat,
+* that a waiting beat holds its data and m_axis_tvalid until it is taken,
+* the FIFO drop rule, so a sample is dropped exactly when the case says so,
+* both status flags, low until the cycle after their cause and then high until reset,
+* s_axis_tready and m_axis_tvalid low in reset, and s_axis_tready low for the two synchronizer cycles after the release (none in test mode),
+* a watchdog on the whole run and a limit of 2,000 cycles without progress.
+
+A run passes when its last line is ``BENCH PASS``.
+The workload run also prints the latency, the throughput and the load and stall windows that the power analysis uses.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - 320 samples at full rate with a Frank echo in noise, a load window over 230 samples for the throughput and the power, then a stall of 48 cycles on the result port
+   * - ``+test=backpressure +seed=1`` to ``3``
+     - four windows of 36 samples spaced 5 to 13 cycles and a P4 packet with a Doppler offset, with m_axis_tready random at 70% (seed 1), in random bursts (seed 2) and random at 50% (seed 3)
+   * - ``+test=wait_valid``
+     - a detector that raises m_axis_tready only in the cycle after m_axis_tvalid, with slow windows and a burst at full rate
+   * - ``+test=gaps``
+     - a P4 window of 272 samples, long enough to use every tap and to saturate the history count, then runs of 14 samples at every spacing from 4 to 7 cycles under the Frank code, and a last P4 window (scales 3, 1 and 2)
+   * - ``+test=config``
+     - a commit in mid-window, both codes, every scale and Doppler ramps, then a short packet, a packet of 19 beats, a packet cut by a sample and a header during a pending commit, each followed by a good packet or a reset
+   * - ``+test=windows``
+     - four windows of 64 samples at full rate with the 80-cycle gap, each with 48 stall cycles placed near its end, split in two or near its start
+   * - ``+test=overflow``
+     - a stall of 65 cycles at full rate, beyond the budget, so that exactly one sample meets a full FIFO and stat_overflow is set
+   * - ``+test=fullscale``
+     - full-scale samples and extreme ramp entries at every scale, which saturate B, A and OUT (the generator fails if any of the three never saturates)
+   * - ``+test=reset``
+     - resets of 4 cycles in mid-traffic, during a stall and in test mode, each with the next beat offered in the first cycle in which s_axis_tready is high
+
+The runs are short, so the gate-level and mutant checks can repeat them many times.
+The same runs are repeated by the sign-off tool on the synthesized netlist and on the final netlist, from random and all-ones starts.
+
+
+Coverage and mutants
+--------------------
+
+The runs together must reach 90% of the RTL's lines and branches, and they reach 99.4% of the lines (480 of 483) and 98.1% of the branches (153 of 156).
+The branches that remain are the twiddle cases for the exponents 8 and 12 and the default case of the stage-two twiddle multipliers, which no power reaches.
+
+The mutant check flips or sticks one bit of an operator, a condition, a constant or a register, or removes a reset, and reruns the bench on each mutant.
+The bench must catch 26 of 30 mutants drawn over the whole design and 14 of 20 more in the control logic.
+Mutants that the tool proves harmless, or sets aside as touching only idle SRAM pins or scan mode, are replaced by new draws.
+Every other survivor is answered with a better test where some legal input can show it.
+A legal input here keeps the sender's obligations and holds rst_n low for at least 4 cycles with the clock running.
+
+.. list-table:: Mutant results
+   :header-rows: 1
+
+   * - Draw
+     - Whole design
+     - Control logic
+   * - seed 1
+     - 27 of 30
+     - 19 of 20
+   * - seed 2
+     - 30 of 30
+     - 19 of 20
+
+The survivors below cannot change any output under a legal input, so they stay.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Draw
+     - Mutant
+     - Why no legal input shows it
+   * - seed 1
+     - In lane 0, bit 6 of the clamp value of the Q saturation after the ramp multiply is stuck at 1
+     - The bit is already 1 in the positive clamp value, so only a negative clamp could show it. The Q product of a 16-bit bin and a 12-bit entry is at least -2 x 32,767 x 2,048, which is -65,534 after the 11-bit shift, so the 17-bit result never saturates downward.
+   * - seed 1
+     - The read-valid flag of the delay line loses its reset
+     - The flag follows the slot's cycle flags in every running cycle. Reset clears the FIFO, those flags and the stall flop at once, so the pipeline runs with no slot active and the first clock edge of a reset loads a zero. A reset of 4 cycles with the clock running therefore always clears it.
+   * - seed 1
+     - In the stage-two multiplier of power two, the test ``next_sine < 0`` compares with a one-bit signed constant, which reads as -1
+     - The two tests differ only at a sine of -1. The table of power two holds the sines 0, -1,448 and -2,048, so the select sign never changes.
+   * - seed 1
+     - The next-state value of the stage-two vector's last flag is inverted
+     - The flag is read only on the vector's last beat, four running cycles after the bank load. The mutant stores the inverted flag at the load and inverts it again in each of the three running cycles in between, so the last beat sees the right value. Bank loads are at least four running cycles apart, and a freeze stops the flag with the rest of the control registers.
+   * - seed 2
+     - The select-stage valid flag of lane 2 loses its reset
+     - The flag's clock gate stays open while the flag is high, and reset clears the sum stage that feeds it, so the first clock edge of a reset loads a zero. The stages after it are reset directly, so the flag cannot start a write or a beat in the meantime.
+
+The reset in test mode of the reset run catches the mutant that ties test_mode low in the reset synchronizer, which no other run can show.
+
+
+Own checks
+----------
+
+You run the project's own checks on the final views with ``make own-checks`` (scripts/checks.mk).
+Each prints its progress and ends with ``PASS`` or ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it checks
+   * - ``check-reset-x``
+     - From an all-X start in a four-state simulator, on the RTL and on the netlist, that a reset of 4 cycles with the clock running leaves no X or Z on s_axis_tready, m_axis_tvalid, m_axis_tlast or the status flags, and that a result beat leaves the block
+   * - ``check-stall``
+     - On the netlist under random m_axis_tready, that in every cycle after a waiting beat every pipeline register holds and every SRAM enable is low
+   * - ``check-power``
+     - Standard-cell power over the workload run's stall window, at most 15% of the power over its load window
+   * - ``check-topmetal2``
+     - Nothing on TopMetal2 in the GDS, and the spacing rule for wide lines on the top metals
+   * - ``check-scan``
+     - That every scan chain is traced from scan_in to scan_out and shifts a random pattern at 25 MHz
+
+``make check-floorplan`` checks the placed database against the floorplan of the specification and runs in continuous integration after global placement.
+It covers the utilization and aspect ratio, the SRAM pairs with their channels, corridors and halos, the pin edges, the empty TopMetal2, and the scan chains, which must hold every scan flip-flop on scan_en in balanced chains.
