@@ -27,24 +27,31 @@ FINAL_FILES := $(addprefix $(STAGE_DIR)/,10_final.odb 10_final.def 10_final.v \
     $(BACKEND_DESIGN)_slow.spef $(BACKEND_DESIGN)_fast.spef $(BACKEND_DESIGN).sdc $(BACKEND_DESIGN).lef)
 VIEW_FILES := $(STAGE_DIR)/views/$(BACKEND_DESIGN)_slow.lib $(STAGE_DIR)/views/$(BACKEND_DESIGN)_fast.lib
 
-.PHONY: cts route finish gds views clock-report clock-report-cts
+.PHONY: cts route eco finish gds views clock-report clock-report-cts
 cts: $(STAGE_DIR)/7_cts.odb
 route: $(STAGE_DIR)/9_route.odb
+eco: $(STAGE_DIR)/9_eco.odb
 finish: $(FINAL_FILES) $(STAGE_DIR)/10_final.gds
 gds: $(STAGE_DIR)/10_final.gds
 views: $(VIEW_FILES) $(STAGE_DIR)/$(BACKEND_DESIGN).lef $(STAGE_DIR)/$(BACKEND_DESIGN).sdc
 
 # Clock tree and repair
-$(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(BACKEND_SETUP) $(SDC_SOURCES)
+$(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) \
+    $(SDC_SOURCES)
 	$(call run_backend,cts,,$(FLOW_DIR)/cts.tcl)
 
 # Global and detailed routing
 $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_SETUP)
 	$(call run_backend,route,,$(FLOW_DIR)/route.tcl)
 
+# Repair of the misses that the extracted wires show, on the routed layout
+# Not yet in the finish chain: on the first layout it fixed setup but not the memory-pin slew (runs/).
+$(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES)
+	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F),$(FLOW_DIR)/eco.tcl)
+
 # Final database, netlist, parasitics, constraints and abstract
 $(FINAL_FILES) &: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/finish.tcl $(BACKEND_SETUP)
-	$(call run_backend,finish,,$(FLOW_DIR)/finish.tcl)
+	$(call run_backend,finish,FINISH_INPUT_ODB=$<,$(FLOW_DIR)/finish.tcl)
 
 # Stream with the cells' and the SRAM's layouts
 $(STAGE_DIR)/10_final.gds: $(STAGE_DIR)/10_final.def $(FLOW_DIR)/stream_gds.py

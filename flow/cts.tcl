@@ -15,13 +15,18 @@ repair_clock_inverters
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 # Insert a driver after a net's source and move the net's loads to it
 # The driven net's name differs from the driver's, since a parasitics reader takes NAME:NODE for a pin of an
 # instance NAME.
-proc insert_clock_driver {name x y net loads} {
-    set inst [odb::dbInst_create [ord::get_db_block] $::driver_master $name]
+proc insert_clock_driver {name master x y net loads} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     set driven [odb::dbNet_create [ord::get_db_block] ${name}_net]
@@ -30,7 +35,9 @@ proc insert_clock_driver {name x y net loads} {
         $term disconnect
         $term connect $driven
     }
-    [$inst findITerm A] connect $net
+    if {$net ne ""} {
+        [$inst findITerm A] connect $net
+    }
     [$inst findITerm X] connect $driven
     return $driven
 }
@@ -40,10 +47,45 @@ proc net_loads {net} {
     return [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
 }
 
+# Loads of a net with their locations
+proc located_loads {net} {
+    return [lmap term [net_loads $net] {lassign [$term getAvgXY] found x y; list $term $x $y}]
+}
+
+# Centre of a group of located loads
+proc group_centre {group} {
+    set count [llength $group]
+    return [list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / $count}]]
+}
+
+# Longer side of the box around a group of loads
+proc sinks_span {group} {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Split a group of loads in two at the median of its longer side
+proc split_sinks {group} {
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# Copy the widely spread clock gates
+set clock_gate_span 250
+set clock_gate_sinks 128
+source [file join $::env(FLOW_DIR) clock_gates.tcl]
+
 # Run a trunk from the clock pin to the centre of the core
 # The trunk runs north in the west corridor, then east along the middle band, with a driver every 1000 um on
-# the clock layers. Its drivers and the gate drivers below are sg13g2_buf_16, which the tree builder is not
-# given, because it takes a net that holds one of its own buffers as built and skips the whole tree.
+# the clock layers.
 set core [$block getCoreArea]
 set target_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set target_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
@@ -65,109 +107,206 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
         set x [expr {$start_x + ($target_x > $start_x ? 1 : -1) * ($along - $rise)}]
         set y $target_y
     }
-    set net [insert_clock_driver clk_trunk_$stage $x $y $net [net_loads $net]]
+    set net [insert_clock_driver clk_trunk_$stage $trunk_master $x $y $net [net_loads $net]]
 }
-set tree_root $net
+set trunk_end $net
 progress [format "trunk of %d drivers over %.0f um" [expr {$stages + 1}] [expr {$length / $dbu}]]
 
-# Take the SRAM clock pins off the tree until the registers' tree is built
-set macro_clock_terms {}
-foreach term [$tree_root getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-        lappend macro_clock_terms $term
+# Hold back the SRAM clock pins and the ungated registers
+# Each group of them is hung on the finished tree behind enough buffers to meet its target arrival.
+set held_sinks {}
+foreach load [located_loads $trunk_end] {
+    set term [lindex $load 0]
+    if {[[$term getInst] getMaster] ne $gate_master} {
+        lappend held_sinks $load
         $term disconnect
     }
 }
-progress "[llength $macro_clock_terms] SRAM clock pins held back"
+progress "[llength $held_sinks] SRAM and ungated register clock pins held back"
 
-# Drive each gated branch from a strong buffer beside its clock gate
-# sg13g2_slgcp_1 is too weak to drive a branch's trunk.
-set gate_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
-        continue
+# Drive a group of loads from a buffer at its centre through the given number of stages
+# Groups are halved at the median of their longer side, up to four ways a stage, until each part fits the
+# stages below it with eight loads a leaf. Equal parts put every load the same number of stages below the
+# root, and a small group gets a chain of single buffers instead of fewer stages. The root buffer's input and
+# location are returned as a load for the level above.
+proc build_branch {name group depth} {
+    if {$depth > 1} {
+        set capacity [expr {8 * 4 ** ($depth - 2)}]
+        set parts [list $group]
+        while {[llength $parts] < 4 && [tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] > $capacity} {
+            set parts [concat {*}[lmap part $parts {split_sinks $part}]]
+        }
+        set group {}
+        set index 0
+        foreach part $parts {
+            lappend group [build_branch ${name}_$index $part [expr {$depth - 1}]]
+            incr index
+        }
+        set master $::branch_master
+    } else {
+        set master $::leaf_master
     }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    insert_clock_driver [$inst getName]_drive [expr {$x + [[$inst getMaster] getWidth]}] $y $net [net_loads $net]
-    incr gate_count
+    lassign [group_centre $group] x y
+    set driven [insert_clock_driver $name $master [expr {$x - [$master getWidth] / 2}] $y "" \
+        [lmap load $group {lindex $load 0}]]
+    lappend ::tree_nets $driven
+    set input [[[ord::get_db_block] findInst $name] findITerm A]
+    lassign [$input getAvgXY] found x y
+    return [list $input $x $y]
 }
-progress "drivers beside $gate_count clock gates"
 
-# Build the tree below the trunk
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks, and so do the
-# clusters of clock gates. Branches are buffered every 100 um: at 300 um, branch points went unbuffered and some
-# branch roots drove 16 to 32 pins. The builder balances the gated branches and the free registers.
-clock_tree_synthesis \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -root_buf sg13g2_buf_8 \
-    -sink_clustering_enable \
-    -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 100 \
-    -macro_clustering_size 8 \
-    -macro_clustering_max_diameter 200 \
-    -distance_between_buffers 100 \
-    -balance_levels \
-    -repair_clock_nets
-progress "tree built below [$tree_root getName]"
+# Count the stages that a number of loads needs
+proc branch_depth {count} {
+    set depth 1
+    while {8 * 4 ** ($depth - 1) < $count} {
+        incr depth
+    }
+    return $depth
+}
 
-# Legalize the trunk and the tree
+# Build the branches below the clock gates, all of the same depth
+# sg13g2_slgcp_1 is too weak to drive a wide net, so each gate drives only its branch's root buffer beside it.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $gate_master} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL" && [llength [net_loads $output]]} {
+        lappend gates $inst
+    }
+}
+set gated_depth [branch_depth [tcl::mathfunc::max {*}[lmap inst $gates {
+    llength [net_loads [[$inst findITerm GCLK] getNet]]
+}]]]
+set tree_nets {}
+foreach inst $gates {
+    set output [[$inst findITerm GCLK] getNet]
+    set loads [located_loads $output]
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    [lindex [build_branch [$inst getName]_clk $loads $gated_depth] 0] connect $output
+}
+progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $gated_depth stages"
+
+# Build the tree from the trunk to the clock gates
+set tree_nets {}
+set gate_loads [located_loads $trunk_end]
+foreach load $gate_loads {
+    [lindex $load 0] disconnect
+}
+set tree_depth [branch_depth [llength $gate_loads]]
+[lindex [build_branch clk_tree $gate_loads $tree_depth] 0] connect $trunk_end
+progress "[llength $tree_nets] buffers in $tree_depth stages from the trunk to [llength $gate_loads] clock gates"
+
+# Legalize the tree
 detailed_placement
 estimate_parasitics -placement
 read_built_constraints
 
-# Tap the SRAM clock pins slightly ahead of the registers
-# An early SRAM clock gives its read path more time and its data inputs more hold margin (their hold time is
-# about 1 ns at the slow corner); the address and write data have setup to spare. Each pin joins the free
-# (ungated) tree net near it whose latency at the slow corner is closest to the registers' mean less the
-# advance, counting 1 ps for each um of distance and heavily against nets more than 0.1 ns earlier than that.
-set sram_clock_advance 0.25
-set target [expr {[mean_clock_arrival clk slow] - $sram_clock_advance}]
-set free_nets {}
-set pending [list $tree_root]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend free_nets $net
-    foreach term [net_loads $net] {
-        set inst [$term getInst]
-        if {[[$inst getMaster] getName] in {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}} {
-            set output [[$inst findITerm X] getNet]
-            if {$output ne "NULL"} {
-                lappend pending $output
-            }
+# Group the held-back sinks by location, SRAMs apart from registers
+set held_groups {}
+foreach kind {macro register} {
+    set group [lmap load $held_sinks {
+        expr {[[[[lindex $load 0] getInst] getMaster] isBlock] == ($kind eq "macro") ? $load : [continue]}
+    }]
+    set pending [list $group]
+    while {[llength $pending]} {
+        set group [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[llength $group] > 8 || ([llength $group] > 1 && [sinks_span $group] > 100 * $dbu)} {
+            lappend pending {*}[split_sinks $group]
+        } elseif {[llength $group]} {
+            lappend held_groups [list $kind $group]
         }
     }
 }
-foreach term $macro_clock_terms {
-    lassign [$term getAvgXY] found pin_x pin_y
+
+# Hang each held-back group on the nearest leaf of the tree behind a buffer at its centre
+# Only the tree above the gates carries the free-running clock, so its leaves are the candidates.
+set leaf_nets [lmap net $tree_nets {
+    expr {[[[$net getFirstOutput] getInst] getMaster] eq $leaf_master ? $net : [continue]}
+}]
+set group_drivers {}
+set index 0
+foreach entry $held_groups {
+    lassign $entry kind group
+    lassign [group_centre $group] x y
     set best ""
-    set best_cost 1e9
-    foreach net $free_nets {
+    set best_distance 1e12
+    foreach net $leaf_nets {
         if {[llength [net_loads $net]] >= 8} {
             continue
         }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-        set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-        set cost [expr {abs($arrival - $target) + 0.001 * $distance + 10.0 * max(0.0, $target - 0.1 - $arrival)}]
-        if {$cost < $best_cost} {
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
             set best $net
-            set best_cost $cost
-            set best_arrival $arrival
             set best_distance $distance
         }
     }
-    $term connect $best
-    puts [format "CTS %s/%s on %s, %.3f ns at its driver for %.3f ns, %.0f um away" \
-        [[$term getInst] getName] [[$term getMTerm] getName] [$best getName] $best_arrival $target $best_distance]
+    insert_clock_driver clk_held_$index $leaf_master $x $y $best [lmap load $group {lindex $load 0}]
+    lappend group_drivers [list $kind clk_held_$index $x $y $group]
+    incr index
+}
+estimate_parasitics -placement
+progress "[llength $held_groups] groups of held-back sinks hung on the tree"
+
+# Mean clock arrival at a group's pins
+proc group_arrival {group} {
+    set sum 0.0
+    foreach load $group {
+        set term [lindex $load 0]
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $group]}]
+}
+
+# Mean late clock arrival at the registers that the tree reaches
+# This is the arrival that insertion delay and skew are judged on, so the groups are padded against it rather
+# than against the mean that the port budgets take.
+proc register_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[sta::is_clock $pin]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+# Pad each group with buffers up to its target
+# Registers aim at the gated registers' mean arrival. SRAMs aim 0.1 ns earlier, which gives their read path
+# more time and their data inputs more hold margin (their hold time is about 1 ns at the slow corner). The
+# first two rounds stop short of the target and the last rounds to the nearest buffer.
+set sram_clock_advance 0.10
+set register_mean [register_arrival]
+set pad_delay 0.12
+foreach round {1 2 3} {
+    set padded 0
+    foreach entry $group_drivers {
+        lassign $entry kind name x y group
+        set target [expr {$register_mean - ($kind eq "macro" ? $sram_clock_advance : 0.0)}]
+        set arrival [group_arrival $group]
+        set count [expr {int(floor(($target - $arrival) / $pad_delay + ($round == 3 ? 0.5 : 0.0)))}]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set input [[$block findInst $name] findITerm A]
+            set net [$input getNet]
+            insert_clock_driver ${name}_pad_${round}_$pad $delay_master $x $y $net [list $input]
+            incr padded
+        }
+    }
+    estimate_parasitics -placement
+    progress "round $round padded the held-back groups with $padded buffers"
+}
+foreach entry $group_drivers {
+    lassign $entry kind name x y group
+    puts [format "CTS %-14s %2d %-8s pins at %.3f ns, registers' mean %.3f ns" $name [llength $group] $kind \
+        [group_arrival $group] $register_mean]
 }
 estimate_parasitics -placement
 report_corner_slack tree

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] backend_setup.tcl]
 
-load_stage $::env(STAGE_DIR)/9_route.odb {slow fast}
+# The routed layout after its repair, or as routed where no input is named
+set finish_input [expr {[info exists ::env(FINISH_INPUT_ODB)] ? $::env(FINISH_INPUT_ODB) : "$::env(STAGE_DIR)/9_route.odb"}]
+load_stage $finish_input {slow fast}
 set design [[ord::get_db_block] getName]
 
 # Connect the supplies of every added cell

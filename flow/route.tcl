@@ -26,15 +26,13 @@ report_corner_slack global
 # Repair what the routed estimates break
 # Each repair is followed by a fresh global route, which takes about a minute here: the incremental router
 # stopped on congestion (GRT-0116) after the hold buffers of a first run.
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations [sta::max_capacitance_violation_count]
-if {$slew_violations + $cap_violations > 0} {
-    puts "REPAIR $slew_violations slew and $cap_violations capacitance violations"
-    repair_design -slew_margin 10 -cap_margin 10
-    detailed_placement
-    global_route -congestion_report_file $report_dir/global_route_congestion_design.rpt
-    estimate_parasitics -global_routing
-}
+# Nets that reach a memory strip's pins detour around the strip, and global routing saw only about half of
+# their extracted wire, so slew and capacitance are repaired to half of their limits here.
+puts "REPAIR [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+repair_design -slew_margin 50 -cap_margin 50
+detailed_placement
+global_route -congestion_report_file $report_dir/global_route_congestion_design.rpt
+estimate_parasitics -global_routing
 
 # Hold keeps 0.1 ns in hand, since routed SRAM data inputs lost that much to extraction.
 set hold_margin 0.1
