@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/iliamna_pc.toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run handoff clean
+.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run clean
 
 all: help
 
@@ -50,7 +50,7 @@ ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/4_global_place.odb --out $(SIGNOFF_OUT)/early
 
 # Full sign-off from a clean checkout
-signoff: finish
+signoff: finish views
 	$(MAKE) signoff-run own-checks
 
 signoff-run:

@@ -35,26 +35,33 @@ finish: $(FINAL_FILES) $(STAGE_DIR)/10_final.gds
 gds: $(STAGE_DIR)/10_final.gds
 views: $(VIEW_FILES) $(STAGE_DIR)/$(BACKEND_DESIGN).lef $(STAGE_DIR)/$(BACKEND_DESIGN).sdc
 
+# Content stamps of the back-end stages (stamp_rule comes from flow.mk)
+$(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
+$(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS)))
+$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
+$(eval $(call stamp_rule,finish,$(FLOW_DIR)/finish.tcl $(BACKEND_SETUP),))
+$(eval $(call stamp_rule,gds,$(FLOW_DIR)/stream_gds.py,))
+$(eval $(call stamp_rule,views,$(FLOW_DIR)/timing_model.tcl,))
+
 # Clock tree and repair
-$(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) \
-    $(SDC_SOURCES)
+$(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(STAMP_DIR)/cts.sha
 	$(call run_backend,cts,,$(FLOW_DIR)/cts.tcl)
 
 # Global and detailed routing
-$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/7_cts.odb $(FLOW_DIR)/route.tcl $(BACKEND_SETUP)
+$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/7_cts.odb $(STAMP_DIR)/route.sha
 	$(call run_backend,route,,$(FLOW_DIR)/route.tcl)
 
 # Repair of the misses that the extracted wires show, on the routed layout
 # Not yet in the finish chain: on the first layout it fixed setup but not the memory-pin slew (runs/).
-$(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES)
+$(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F),$(FLOW_DIR)/eco.tcl)
 
 # Final database, netlist, parasitics, constraints and abstract
-$(FINAL_FILES) &: $(STAGE_DIR)/9_route.odb $(FLOW_DIR)/finish.tcl $(BACKEND_SETUP)
+$(FINAL_FILES) &: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/finish.sha
 	$(call run_backend,finish,FINISH_INPUT_ODB=$<,$(FLOW_DIR)/finish.tcl)
 
 # Stream with the cells' and the SRAM's layouts
-$(STAGE_DIR)/10_final.gds: $(STAGE_DIR)/10_final.def $(FLOW_DIR)/stream_gds.py
+$(STAGE_DIR)/10_final.gds: $(STAGE_DIR)/10_final.def $(STAMP_DIR)/gds.sha
 	$(KLAYOUT) -zz -r $(FLOW_DIR)/stream_gds.py \
 	    -rd def_file=$(STAGE_DIR)/10_final.def -rd gds_file=$@ -rd design=$(BACKEND_DESIGN) \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
@@ -63,7 +70,7 @@ $(STAGE_DIR)/10_final.gds: $(STAGE_DIR)/10_final.def $(FLOW_DIR)/stream_gds.py
 
 # Timing models, one corner a session
 $(STAGE_DIR)/views/$(BACKEND_DESIGN)_%.lib: $(STAGE_DIR)/10_final.odb $(STAGE_DIR)/$(BACKEND_DESIGN).sdc \
-    $(FLOW_DIR)/timing_model.tcl
+    $(STAMP_DIR)/views.sha
 	$(call run_backend,timing_model_$*,MODEL_CORNER=$*,$(FLOW_DIR)/timing_model.tcl)
 
 # Insertion delay, skew and clock slew, on the extracted layout or on the tree with placement estimates

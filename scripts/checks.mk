@@ -6,12 +6,12 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # Inputs, by default the final views of the four-lane flow
-CHECK_VARIANT ?= lanes4
+CHECK_VARIANT ?= $(if $(FLOW_VARIANT),$(FLOW_VARIANT),lanes4)
 CHECK_STAGES ?= $(CHECKS_ROOT)/build/flow/$(CHECK_VARIANT)
 CHECK_RTL ?= $(sort $(wildcard $(CHECKS_ROOT)/rtl/*.v))
-FINAL_NETLIST ?= $(CHECK_STAGES)/6_final.v
-FINAL_SPEF ?= $(CHECK_STAGES)/6_final.spef
-FINAL_GDS ?= $(CHECK_STAGES)/6_final.gds
+FINAL_NETLIST ?= $(CHECK_STAGES)/10_final.v
+FINAL_SPEF ?= $(CHECK_STAGES)/iliamna_pc_slow.spef
+FINAL_GDS ?= $(CHECK_STAGES)/10_final.gds
 SCAN_REPORT ?= $(CHECKS_ROOT)/build/flow/logs/$(CHECK_VARIANT)/place.log
 RESET_X_NETLIST ?= $(FINAL_NETLIST)
 STALL_NETLIST ?= $(FINAL_NETLIST)
@@ -47,7 +47,7 @@ check-scan:
 # Run every check even when one fails, then fail if any did
 own-checks:
 	@failed=""; \
-	for target in check-reset-x check-stall check-power check-topmetal2 check-scan; do \
+	for target in check-floorplan clock-report check-reset-x check-stall check-power check-topmetal2 check-scan; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; echo "FAIL"; exit 1; fi; \
