@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/iliamna_pc.toml
 SIGNOFF_OUT := build/signoff
 PYTHON ?= python3
 
-.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run clean
+.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run picture clean
 
 all: help
 
@@ -58,3 +58,8 @@ signoff-run:
 
 clean:
 	rm -rf build/flow build/signoff build/checks
+
+# Layout picture for the README, from the final GDS
+picture: $(STAGE_DIR)/10_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd png=doc/layout.png
