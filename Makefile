@@ -51,7 +51,10 @@ ci-flow: place
 
 # Full sign-off from a clean checkout
 signoff: finish views
-	$(MAKE) signoff-run own-checks
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full

@@ -51,3 +51,25 @@ reason = "in test mode the tester drives reset directly past the synchronizer, a
 # 10,000 cells as well, so every run uses the main rules alone.
 [decks]
 extra_rules = false
+
+# Registers that synthesis merges
+[[retimed]]
+registers = [
+    "u_front.u_stage_one.g_twiddle[1].u_multiplier.q_second_r[0]",
+    "u_front.u_stage_one.g_twiddle[1].u_multiplier.q_second_r[1]",
+    "u_front.u_stage_one.g_twiddle[1].u_multiplier.q_ones[0]",
+    "u_front.u_stage_one.g_twiddle[2].u_multiplier.q_second_r[0]",
+    "u_front.u_stage_one.g_twiddle[2].u_multiplier.q_second_r[1]",
+    "u_front.u_stage_one.g_twiddle[2].u_multiplier.q_second_r[2]",
+    "u_front.u_stage_one.g_round[2].u_round_q.fraction[1]",
+    "u_front.g_lane[0].u_lane.u_ramp.sum_i_r[28]",
+    "u_front.g_lane[0].u_lane.u_ramp.sum_q_r[28]",
+    "u_front.g_lane[1].u_lane.u_ramp.sum_i_r[28]",
+    "u_front.g_lane[1].u_lane.u_ramp.sum_q_r[28]",
+    "u_front.g_lane[2].u_lane.u_ramp.sum_i_r[28]",
+    "u_front.g_lane[2].u_lane.u_ramp.sum_q_r[28]",
+    "u_front.g_lane[3].u_lane.u_ramp.sum_i_r[28]",
+    "u_front.g_lane[3].u_lane.u_ramp.sum_q_r[28]",
+    "u_stage_two.u_multiplier_1.product_keep",
+]
+reason = "synthesis merges each of these into a register that always holds the same value (a sign copy of the carry-save sum, a shifted twiddle term, the held sign of the first term) or removes it as constant; equivalence of the synthesized and final netlists passes, and what they feed rests on the random runs"

@@ -1,0 +1,42 @@
+Run table
+=========
+
+One row for each run that decided something. Slack is the worst at the slow corner for
+setup and at the fast corner for hold, on the stage the row names. Area is the
+standard-cell area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Trial synthesis and the lane count
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 821,309
+   * - Placement of the frozen RTL
+     - detailed placement
+     - +0.32
+     - 0.00
+     - +0.03
+     - n/a
+     - n/a
+     - 1,001,712
+   * - First full pass to GDS
+     - sign-off
+     - -0.015
+     - -0.015
+     - +0.035
+     - 0
+     - 0
+     - 1,116,438
