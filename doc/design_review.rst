@@ -6,7 +6,6 @@ Each finding below comes with the case that fails without its fix.
 The specification carries every fix.
 Bench runs are named by their testbench argument (``+test=NAME``, with the seeds 1 to 3 for the backpressure run), and the model test is ``python3 model/test_model.py``.
 Every bench run compares each output beat with the model bit for bit.
-Where a row's coverage is only planned, the last column says so.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +42,7 @@ Where a row's coverage is only planned, the last column says so.
      - breaks a requirement
      - The stall flop registers TVALID high with TREADY low, the freeze follows one cycle later, and one skid register takes the beat produced in that cycle.
      - test=wait_valid, test=backpressure at three seeds.
-       The own stall-response check (every pipeline register and SRAM enable frozen one cycle after a waiting beat) has passed on the synthesized netlist. Its run on the final netlist is planned and not yet done.
+       The own stall-response check (every pipeline register and SRAM enable frozen one cycle after a waiting beat) passed on the synthesized netlist and on the final netlist of run *Full run from a clean checkout*.
    * - R6
      - At full rate with one stall cycle, the next sample finds the FIFO empty but its slot starts a cycle late, so a latency counted from every handshake reads one cycle more than the fixed figure, then two, and passes the limit of 28 at LANES = 2.
      - breaks a requirement
@@ -64,7 +63,7 @@ Where a row's coverage is only planned, the last column says so.
      - breaks a requirement
      - Masks are applied where a tap or delayed bin is used, from the history depth of the slot that uses it.
      - test=config and test=reset (packet and reset in mid-traffic with no TLAST before them), model test (history clears).
-       The own four-state check after reset has passed on the RTL and the synthesized netlist. Its run on the final netlist is planned and not yet done.
+       The own four-state check after reset passed on the RTL, the synthesized netlist and the final netlist of run *Full run from a clean checkout*.
    * - R10
      - A ramp product of (-32768, -32768) times (-2048, -2048) rounds to 65536 and wraps at 17 bits, and a unit phasor does not fit the table at the scale 2\ :sup:`11`.
      - risk
@@ -74,9 +73,9 @@ Where a row's coverage is only planned, the last column says so.
      - About 6,700 scan flip-flops at 63.5 um\ :sup:`2` leave 0.07 mm\ :sup:`2` for 24,000 other cells if the cells total 0.50 mm\ :sup:`2`. A realistic 0.70 mm\ :sup:`2` puts the planned die at 63% utilization, with the far pin channel 3.2 mm from the clock pin.
      - risk to sign-off
      - The die is sized at RTL freeze from the synthesized area (about 2,070 by 1,380 um expected), corridors open both ends of every pin channel, and each clock gate drives one strong buffer beside it.
-     - trial synthesis (run record *Trial synthesis and the lane count*), 52,830 cells and 808,763 um\ :sup:`2` at RTL freeze.
-       The placement run of the four-lane flow gives a die of 2,118 by 1,412 um at 54.26% starting utilization, and its floorplan and scan check passes on the placed database.
-       The own insertion-delay and skew measurement on the routed design is planned and not yet recorded.
+     - trial synthesis (run record *Trial synthesis and the lane count*); at RTL freeze 54,048 logic cells and 820,789 um\ :sup:`2`.
+       Run *Full run from a clean checkout* fixes the die at 2,127 by 1,418 um (54.14% starting utilization), and its floorplan and scan check passes.
+       The own clock report on that run's extracted layout reads 2.356 ns of insertion delay and 0.410 ns of skew, SRAM pins included (run records *Clock tree below cloned gates* and *Full run from a clean checkout*).
    * - S1
      - With the 52-cycle gap of the first plan, window A can put all 48 of its stall cycles on its last beat, after its last sample.
        Those stalls freeze window B's first slots for about 20 cycles, B then adds its own 48 stall cycles, and the FIFO overflows although each window keeps its budget.

@@ -1,13 +1,13 @@
 Iliamna-PC integration notes
 ============================
 
-Iliamna-PC is a flat hard macro on IHP SG13G2, 2,118.00 by 1,412.00 um, with one clock at 133.3 MHz.
+Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one clock at 133.3 MHz.
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
 Place it with its west edge toward the down-converter and its southwest corner toward the clock generator.
 The ports, stream formats and the latency are given in the interface description, and the function and the physical plan in the specification.
 
 The block is not signed off.
-Figures in these notes that have not yet been measured on the final layout are marked as such.
+Figures in these notes come from run *Full run from a clean checkout*, which is not signed off (two open items, see the README).
 
 
 Hand-off views
@@ -101,20 +101,18 @@ Inside the block, signals and clocks use Metal1 to Metal5, and the grid uses Met
 The static IR drop limit is 3% of the supply on each rail, measured from the block's TopMetal1 pins to the cells.
 That 3% is the block's own share, because the drops of the levels add.
 The drop of the chip's grid from the pads down to the TopMetal1 pins must be budgeted separately at the top.
-The IR drop of the final layout is not yet measured.
+The final layout of run *Full run from a clean checkout* drops 0.08% (0.91 mV) from those pins at the workload's power.
 
 
 Clock
 -----
 
 clk enters on the west edge near the southwest corner, where the chip's clock generator sits.
-A trunk of strong buffers runs north in the west corridor and then east along the middle band to the centre of the core, and a balanced tree below it reaches every register and the eight SRAM clock pins.
-Each clock gate drives one strong buffer beside it, and the SRAM clock pins are tapped about 0.25 ns ahead of the registers.
+A trunk of three strong buffers runs from the pin to the centre of the core, and a tree of four buffer stages reaches the clock gates. Each gate is cloned by location so that its registers span at most 250 um, and every gate drives exactly three buffer stages, so every gated register sits at the same depth. The SRAM clock pins and the few ungated registers are tapped from the tree at the registers' mean arrival, the SRAM pins 0.1 ns earlier.
 
 The insertion delay that the block presents at the clk pin is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns, SRAM clock pins included.
 The Liberty models carry it as the minimum and maximum clock-tree path of clk.
-The own measurement of insertion delay and skew on the final layout (``make clock-report``) is not yet recorded.
-The timing models of the current routed database, which is not signed off, give a clock-tree path of 2.17 to 2.99 ns at the slow corner and 0.94 to 1.28 ns at the fast corner, derates included, so the maximum lies above the 2.7 ns target.
+On the extracted layout of run *Full run from a clean checkout*, ``make clock-report`` reads 2.356 ns of insertion delay and 0.410 ns of skew at the slow corner, with the SRAM clock pins at 2.034 to 2.192 ns.
 Use the figures of the models that you receive.
 
 
@@ -225,7 +223,7 @@ The two flip-flops of the reset synchronizer are not scan flip-flops, so no chai
 The SRAMs are not in the chains.
 With scan_en high every clock gate is open, and both enables of every SRAM are held low, so shifting never reads or writes a memory.
 Only scan shift is a timed test mode, and capture is not timed as a mode of its own.
-The scan shift simulation through every chain of the final netlist is not yet run.
+The own scan shift simulation (``make check-scan``) shifts a pattern through all eight chains of the final netlist (7,537 flip-flops, 942 or 943 a chain).
 
 
 What you must keep
@@ -266,19 +264,19 @@ Status of the figures
      - 33.3 MSa/s, measured by the testbench on the RTL
    * - die and starting utilization
      - 3:2, 54%
-     - 2,118.00 by 1,412.00 um at 54.26%, from trial synthesis at RTL freeze
+     - 2,127.00 by 1,418.00 um at 54.14%, fixed at RTL freeze
    * - clock insertion delay and skew
      - 2.7 ns, 0.6 ns
-     - not yet measured on the final layout
+     - 2.356 ns and 0.410 ns
    * - static IR drop
      - 3% per rail
-     - not yet measured on the final layout
+     - 0.08% (0.91 mV)
    * - stall response
      - freeze in the next cycle
-     - checked on the synthesized netlist, not yet on the final netlist
+     - held on the final netlist
    * - standard-cell power while stalled
      - 15% of full load
-     - not yet measured on the final layout
+     - 6.2% at the slow corner, with parasitics
    * - scan shift through every chain
      - every chain
-     - not yet run on the final netlist
+     - all eight chains on the final netlist

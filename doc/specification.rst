@@ -510,7 +510,7 @@ Stage one and stage two keep their three multipliers in both cases.
 LANES = 2 was the accepted fallback if trial synthesis showed four lanes to be too large.
 Trial synthesis gave about 54,000 cells at LANES = 4 and 42,000 at LANES = 2 (run record *Trial synthesis and the lane count*).
 Both lie above the planned 31,000, and LANES = 2 would halve the rate below the specification's 33.3 MSa/s, so LANES is 4.
-The netlist at RTL freeze has 52,830 cells, within the specification's ceiling of 62,000.
+The netlist at RTL freeze has 54,050 cells, within the specification's ceiling of 62,000.
 
 
 Floorplan
@@ -532,30 +532,30 @@ The cell area is taken after the mapper's buffers are removed, because the flow 
      - Value
      - Derivation
    * - A\ :sub:`cells`
-     - 808,763 um\ :sup:`2`
-     - 52,830 synthesized cells
+     - 820,789 um\ :sup:`2`
+     - 54,050 synthesized cells
    * - A\ :sub:`SRAM`
      - 770,133 um\ :sup:`2`
      - 8 x 702.83 x 136.97 um\ :sup:`2` (96,267 um\ :sup:`2` each)
    * - A\ :sub:`core`
-     - 2,923,881 um\ :sup:`2`
-     - (808,763 + 770,133) / 0.54
+     - 2,946,152 um\ :sup:`2`
+     - (820,789 + 770,133) / 0.54
    * - H
-     - 1,412.00 um
-     - 1,412.83 um, rounded to an even micron
+     - 1,418.00 um
+     - 1,418.13 um, rounded to an even micron
    * - W
-     - 2,118.00 um
+     - 2,127.00 um
      - 1.5 H
    * - Core
-     - 2,097.60 by 1,387.26 um
+     - 2,106.72 by 1,394.82 um
      - the die less the margin, with its corners snapped to the 0.48 um sites and 3.78 um rows
    * - Starting utilization
-     - 54.26%
-     - 1,578,896 um\ :sup:`2` over 2,909,917 um\ :sup:`2`
+     - 54.14%
+     - 1,590,922 um\ :sup:`2` over 2,938,495 um\ :sup:`2`
 
 These figures come from the trial synthesis at RTL freeze, and the README names the run.
-The utilization lies slightly above 54% because H is rounded down.
-Note that the flow computes the size from the synthesized netlist that it is given, so a synthesis that differs from the one at RTL freeze changes the die.
+The utilization lies slightly above 54% because the core loses its margin and snaps to the rows.
+The flow keeps this die height (``DIE_HEIGHT`` in the flow settings) for every later run, so the outline does not follow small changes of the synthesized area.
 
 The eight SRAM strips (702.83 by 136.97 um, pins on one long edge, Metal1 to Metal4 blocked) form four facing pairs, one in each corner.
 The outer strip of a pair lies along the north or south core edge.

@@ -40,3 +40,27 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,116,438
+   * - Clock tree below cloned gates
+     - clock tree
+     - -0.083
+     - -0.123
+     - +0.024
+     - n/a
+     - n/a
+     - n/a
+   * - ECO trial on the routed layout
+     - detailed route (ECO)
+     - +0.085
+     - 0.000
+     - +0.032
+     - n/a
+     - 0
+     - n/a
+   * - Full run from a clean checkout
+     - sign-off
+     - -0.006
+     - -0.006
+     - +0.022
+     - 0
+     - 0
+     - 1,095,107
