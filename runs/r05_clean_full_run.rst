@@ -78,3 +78,13 @@ Diagnosis
   from global placement and is the next item. Both misses stand in ``signoff/pending``.
 - ``record``: the figures of this layout are written to ``runs/signoff.csv`` by a run
   with ``--record``.
+
+A second sign-off run on the same layout, with the merged registers listed, the open
+items in ``signoff/pending`` and ``--record``, ended as follows:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 572 s
+    OPEN  electrical   13 of 19 items passed, 117 s
+    OPEN  slack        38 of 39 items passed, 121 s
+    SIGNOFF OPEN iliamna_pc (not signed off): 26 passed; open: slack, electrical

@@ -17,9 +17,10 @@ south. `make picture` draws it from the final GDS.
 ## Status
 
 **Not signed off.** The latest full run from a clean checkout (run "Full run from a
-clean checkout" in `runs/`) passed 25 sign-off checks, including DRC,
-LVS, routing, antennas, IR drop, gate-level simulation and equivalence, and every own
-check passed (`make own-checks`). Two items stay open in `signoff/pending`:
+clean checkout" in `runs/`) ends in SIGNOFF OPEN: 26 sign-off checks pass, including
+DRC, LVS, routing, antennas, IR drop, gate-level simulation, equivalence against the
+synthesized netlist and the RTL, and every own check passes (`make own-checks`). Two
+items stay open in `signoff/pending`:
 
 - setup at the slow corner misses by 0.006 ns on one endpoint, an SRAM read-data pin to
   its capture register;
