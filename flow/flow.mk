@@ -35,14 +35,15 @@ DIE_HEIGHT ?= 1418
 DELAY_LINE_PATTERN ?= *delay_line*
 CORNER_TURN_PATTERN ?= *corner_turn*
 SYNCHRONIZER_PATTERN ?= *reset_sync*
+SRAM_HALO ?= 10.0
 FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=CoreSite \
     CORE_UTILIZATION=0.54 CORE_MARGIN=10.0 DIE_HEIGHT=$(DIE_HEIGHT) \
-    SRAM_CHANNEL=90.0 SRAM_CORRIDOR=50.0 SRAM_HALO=10.0 \
+    SRAM_CHANNEL=90.0 SRAM_CORRIDOR=50.0 SRAM_HALO=$(SRAM_HALO) \
     DELAY_LINE_PATTERN="$(DELAY_LINE_PATTERN)" CORNER_TURN_PATTERN="$(CORNER_TURN_PATTERN)" \
     SYNCHRONIZER_PATTERN="$(SYNCHRONIZER_PATTERN)"
 
 # Placement
-PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0
+PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO)
 
 # Repair
 REPAIR_ENV = SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.03 \
@@ -78,7 +79,7 @@ FORCE:
 $(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)) $(FLOW_DIR)/config.mk $(SDC_FILES),LANES=$(LANES)))
 $(eval $(call stamp_rule,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(FLOORPLAN_ENV)))
 $(eval $(call stamp_rule,grid,$(FLOW_DIR)/grid.tcl,))
-$(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))
+$(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/sram_capture.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))
 $(eval $(call stamp_rule,repair,$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/tie_sharing.tcl,$(REPAIR_ENV)))
 $(eval $(call stamp_rule,detail,$(FLOW_DIR)/detail.tcl,))
 

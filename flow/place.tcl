@@ -12,6 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
+# Read-capture registers beside their SRAM pins, held while the rest is placed
+source $::env(FLOW_DIR)/sram_capture.tcl
+place_read_capture $::env(SRAM_HALO)
+
 # Place for timing and routability
 # A target density of 0.60 leaves room for scan, repair buffers and the clock tree around the channel mouths.
 global_placement -timing_driven -routability_driven \
@@ -23,6 +27,7 @@ source $::env(FLOW_DIR)/scan_chains.tcl
 
 # Legalize, so that the cells leave the memory halos and the check sees legal rows
 detailed_placement
+release_read_capture
 
 # Stop on an unconstrained endpoint, an unmatched name, an illegal macro or an open supply
 estimate_parasitics -placement

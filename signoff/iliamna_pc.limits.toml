@@ -4,7 +4,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; this is the ceiling
+# the specification estimates about 31,000 cells; trial synthesis at four lanes
+# gave about 54,000, within this ceiling
 cells = 62000
 
 [limits]
@@ -77,3 +78,9 @@ max = 28
 figure = "latency_spread"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 2127 x 1418 um (3,016,086 um2), 3:2 at 54%
+# starting utilization; the bound leaves room for rounding only
+[[goal]]
+figure = "die_area_um2"
+max = 3016100

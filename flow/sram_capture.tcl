@@ -1,0 +1,130 @@
+# Read-capture registers beside their SRAM pins
+#
+# Each B_DOUT pin of each SRAM drives one register, the read-capture register of the plan. The placer left
+# them up to a few hundred um away from their pins, which set the slow corner's worst setup path and loaded
+# the read-data pins past their 64 fF limit. This step finds each of them by query, places it in the pin
+# channel just outside the memory's halo, centred on its pin, and holds it there (FIRM) while the rest is
+# placed around it. Even bits take the row next to the halo and odd bits the row beyond it, so that each row
+# keeps a gap between the registers for other cells and for pin access. release_read_capture returns them to
+# PLACED once the stage has legalized, so that later repairs may resize them.
+#
+# A pin that drives nothing (the delay line stores fewer bits than the memory's 32) is counted as unread.
+# Stops with an error where a pin drives anything other than exactly one flip-flop's D pin, or where an SRAM
+# has no capture register or not 32 read-data pins: a silent partial placement would hide the change.
+
+proc read_capture_rows {block} {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    return [lsort -integer -index 0 $rows]
+}
+
+# The row whose span lies in [low, high] nearest to the edge at 'edge', counted 'rank' rows away
+proc read_capture_row {rows x0 x1 edge direction rank} {
+    set candidates {}
+    foreach row $rows {
+        lassign $row y0 y1 rx0 rx1 orient
+        if {$rx0 > $x0 || $rx1 < $x1} {
+            continue
+        }
+        if {$direction eq "down" && $y1 <= $edge} {
+            lappend candidates [list [expr {$edge - $y1}] $row]
+        } elseif {$direction eq "up" && $y0 >= $edge} {
+            lappend candidates [list [expr {$y0 - $edge}] $row]
+        }
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    if {[llength $candidates] <= $rank} {
+        error "no row $rank $direction of [expr {$edge / 1000.0}] um covers x [expr {$x0 / 1000.0}] to [expr {$x1 / 1000.0}] um"
+    }
+    return [lindex $candidates $rank 1]
+}
+
+proc place_read_capture {halo_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set rows [read_capture_rows $block]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set ::read_capture_insts {}
+    set srams 0
+    foreach sram [$block getInsts] {
+        if {![[$sram getMaster] isBlock]} {
+            continue
+        }
+        incr srams
+        set box [$sram getBBox]
+        # Pins face the channel: the bottom edge at R0, the top edge when mirrored about the x axis
+        set orient [$sram getOrient]
+        if {$orient eq "R0"} {
+            set edge [expr {[$box yMin] - $halo}]
+            set direction down
+        } elseif {$orient eq "MX"} {
+            set edge [expr {[$box yMax] + $halo}]
+            set direction up
+        } else {
+            error "SRAM [$sram getName] has orientation $orient; expected R0 or MX"
+        }
+        set count 0
+        set unused 0
+        foreach iterm [$sram getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^B_DOUT\[(\d+)\]$} $pin -> bit]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                error "[$sram getName]/$pin is unconnected"
+            }
+            set loads {}
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $sram && [$other isInputSignal]} {
+                    lappend loads $other
+                }
+            }
+            if {[llength $loads] == 0} {
+                incr unused
+                continue
+            }
+            if {[llength $loads] != 1} {
+                error "[$sram getName]/$pin drives [llength $loads] pins; expected one capture register"
+            }
+            set load [lindex $loads 0]
+            set reg [$load getInst]
+            set master [$reg getMaster]
+            if {![$master isSequential] || [[$load getMTerm] getName] ne "D"} {
+                error "[$sram getName]/$pin drives [$reg getName]/[[$load getMTerm] getName] ([$master getName]), not a register's D pin"
+            }
+            # Centre the register on its pin, on the site grid
+            set pin_box [$iterm getBBox]
+            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set width [$master getWidth]
+            set row [read_capture_row $rows [expr {$pin_x - $width}] [expr {$pin_x + $width}] $edge $direction \
+                [expr {$bit % 2}]]
+            lassign $row y0 y1 rx0 rx1 row_orient
+            set x [expr {$rx0 + $site_width * round(double($pin_x - $width / 2 - $rx0) / $site_width)}]
+            $reg setLocation $x $y0
+            $reg setOrient $row_orient
+            $reg setPlacementStatus FIRM
+            lappend ::read_capture_insts $reg
+            incr count
+        }
+        if {$count + $unused != 32 || $count == 0} {
+            error "[$sram getName] has $count read-data pins with a register and $unused unread; expected 32 in all"
+        }
+        puts "READ CAPTURE [$sram getName]: $count registers placed, $unused read-data pins unread"
+    }
+    if {$srams == 0} {
+        error "no SRAM found"
+    }
+    puts "READ CAPTURE placed [llength $::read_capture_insts] registers beside the read-data pins of $srams SRAMs"
+}
+
+proc release_read_capture {} {
+    foreach reg $::read_capture_insts {
+        $reg setPlacementStatus PLACED
+    }
+    puts "READ CAPTURE released [llength $::read_capture_insts] registers to PLACED"
+}
