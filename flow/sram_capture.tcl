@@ -9,6 +9,7 @@
 # PLACED once the stage has legalized, so that later repairs may resize them.
 #
 # A pin that drives nothing (the delay line stores fewer bits than the memory's 32) is counted as unread.
+# The orientation is set ahead of the location, since a flip moves the cell about its origin.
 # Stops with an error where a pin drives anything other than exactly one flip-flop's D pin, or where an SRAM
 # has no capture register or not 32 read-data pins: a silent partial placement would hide the change.
 
@@ -105,8 +106,11 @@ proc place_read_capture {halo_um} {
                 [expr {$bit % 2}]]
             lassign $row y0 y1 rx0 rx1 row_orient
             set x [expr {$rx0 + $site_width * round(double($pin_x - $width / 2 - $rx0) / $site_width)}]
-            $reg setLocation $x $y0
             $reg setOrient $row_orient
+            $reg setLocation $x $y0
+            if {[[$reg getBBox] yMin] != $y0 || [[$reg getBBox] xMin] != $x} {
+                error "[$reg getName] landed at [$reg getLocation], not at $x $y0"
+            }
             $reg setPlacementStatus FIRM
             lappend ::read_capture_insts $reg
             incr count
