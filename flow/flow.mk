@@ -63,13 +63,14 @@ synth: $(SYNTH_NETLIST)
 # Content stamps
 # A stage is redone when the content of its scripts or settings changes, not their dates: each stamp holds
 # the checksums of a stage's inputs and is rewritten only when they differ, so its date moves only then.
+# Paths are kept relative to the project, so that a checkout in another folder reuses the stamps.
 STAMP_DIR := $(STAGE_DIR)/stamps
 SDC_FILES := $(sort $(wildcard $(PROJECT_ROOT)/constraints/*.sdc))
 
 define stamp_rule
 $(STAMP_DIR)/$(1).sha: FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(3)'; } | sed 's|$(PROJECT_ROOT)/||g' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 

@@ -52,3 +52,13 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; echo "FAIL"; exit 1; fi; \
 	echo "own-checks: every check passed"; echo "PASS"
+
+# Read paths, read-data pin loads and write-pin hold of the SRAMs, at placement or global route
+SRAM_REPORT_ODB ?= $(CHECK_STAGES)/6_placed.odb
+SRAM_REPORT_PARASITICS ?= placement
+SRAM_REPORT_THREADS ?= 2
+.PHONY: sram-report
+sram-report:
+	$(FLOW_ENV) FLOW_THREADS=$(SRAM_REPORT_THREADS) SRAM_REPORT_ODB=$(SRAM_REPORT_ODB) \
+	    SRAM_REPORT_PARASITICS=$(SRAM_REPORT_PARASITICS) \
+	    $(OPENROAD) -exit -no_init -threads $(SRAM_REPORT_THREADS) $(CHECKS_ROOT)/scripts/sram_path_report.tcl
