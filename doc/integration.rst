@@ -1,131 +1,148 @@
 Iliamna-PC integration notes
 ============================
 
-Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one clock at 133.3 MHz.
+Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one clock pin for 133.3 MHz.
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
-Place it with its west edge toward the down-converter and its southwest corner toward the clock generator.
-The ports, stream formats and the latency are given in the interface description, and the function and the physical plan in the specification.
+The ports, stream formats and handshakes are given in the interface description, and the function and the physical plan in the specification.
 
 The block is not signed off.
-Figures in these notes come from run *Full run from a clean checkout*, which is not signed off (two open items, see the README).
+Every figure in these notes names the run that measured it.
+The latest is run *Full run from a clean checkout*, which ended in SIGNOFF OPEN with two items open (see `Known limits`_).
 
 
-Hand-off views
---------------
+Placement and orientation
+-------------------------
 
-The Makefile builds every view from a clean checkout.
-``make finish`` runs the clock tree, routing and finishing stages and writes the layout, the abstract, the netlist, the constraints and the parasitics.
-``make views`` then writes the timing models from the final database.
-The files are placed in ``build/flow/lanes4/``.
+Place the macro unrotated (R0).
+Its west edge then faces the down-converter, its east edge faces the detector across the die, and its southwest corner faces the chip's clock generator beside the ADC interface.
+The pins, the clock entry and the port budgets below all assume this orientation.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 36 38
+The sample stream is short and enters the middle of the west edge.
+The result stream has to cross the die to the detector, which is why it has the larger port budget and load.
+The clock pin sits at the south end of the west edge, so the clock generator's output can reach it over a short route.
 
-   * - View
-     - File
-     - Content
-   * - GDS
-     - ``10_final.gds``
-     - layout with the cells' and the SRAMs' layouts merged in
-   * - LEF abstract
-     - ``iliamna_pc.lef``
-     - outline, pins, and obstructions on Metal1 to TopMetal1
-   * - Netlist
-     - ``10_final.v``
-     - scan-inserted netlist of the routed layout, chains stitched, filler cells removed
-   * - Liberty, slow corner
-     - ``views/iliamna_pc_slow.lib``
-     - timing model at 1.08 V and 125 C from the slow parasitics
-   * - Liberty, fast corner
-     - ``views/iliamna_pc_fast.lib``
-     - timing model at the fast corner from the fast parasitics
-   * - SDC
-     - ``iliamna_pc.sdc``
-     - implementation constraints, written from the final database
-   * - SPEF
-     - ``iliamna_pc_slow.spef``, ``iliamna_pc_fast.spef``
-     - parasitics of the routed layout at the slow and fast corners
-
-The parasitics are extracted with the platform's nominal rules.
-The slow file carries 12% more capacitance and the fast file 12% less, which is the spread between the kit's maximum and minimum extraction.
-
-The SDC holds the functional period with scan_en and test_mode left free, so that one set of constraints covers the functional and the shift paths during implementation.
-The sign-off constraints by mode are ``constraints/iliamna_pc.func.sdc`` and ``constraints/iliamna_pc.shift.sdc``.
-
-The timing models are written with a clock source latency of zero and without driving cells on the inputs.
-The top adds its own source latency and drivers.
+The LEF abstract blocks the outline on Metal1 to TopMetal1 except at the pins.
+TopMetal2 is not blocked (see `Power`_).
 
 
 Pins
 ----
 
-Every signal pin is on Metal3 on the west and east edges and on Metal2 on the south edge.
-The flow places each group of pins within a region derived from the macro placement, and the LEF abstract gives the exact position of every pin.
+Every signal pin is on Metal3 on the west and east edges, and on Metal2 on the south edge.
+The floorplan places each group within a region derived from the SRAM placement, at least 2 um apart.
+The regions below are fixed by the floorplan, and the LEF abstract gives the exact position of every pin.
 
-.. list-table::
+.. list-table:: Pin regions
    :header-rows: 1
-   :widths: 36 14 50
+   :widths: 38 10 10 42
 
    * - Pins
      - Edge
+     - Layer
      - Region
    * - s_axis_tdata, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tready, rst_n, stat_overflow, stat_cfg_error
      - west
-     - middle band, 385.1 to 1,018.2 um from the south die edge
+     - Metal3
+     - middle band, 385.1 to 1,018.2 um above the south die edge
    * - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tready
      - east
-     - middle band, 385.1 to 1,018.2 um from the south die edge
+     - Metal3
+     - middle band, 385.1 to 1,018.2 um above the south die edge
    * - test_mode, scan_en, scan_in, scan_out
      - south
+     - Metal2
      - between the west and east SRAM pairs, 772.8 to 1,344.6 um from the west die edge
    * - clk
      - west
-     - 21.3 to 41.3 um from the south die edge
+     - Metal3
+     - 21.3 to 41.3 um above the south die edge
 
 The middle band lies between the inner SRAM strips of the north and south pairs, and the stream pins face the logic that uses them.
-On the current layout the west pins lie between 673.7 and 736.7 um, the east pins between 497.3 and 803.9 um, and the clock pin at 39.5 um.
+Within these regions the pins move from run to run.
 
+.. list-table:: Pin positions on the layout of run *Full run from a clean checkout* (pin centres)
+   :header-rows: 1
 
-Power
------
-
-The supply pins are the block's TopMetal1 straps.
-They are 6 um wide and run north to south across the whole core, VDD and VSS alternating, each net on a 75.6 um pitch.
-Connect the chip's grid to them with vias from TopMetal2.
-
-TopMetal2 is yours.
-The block puts no shape on it, and the LEF abstract declares no obstruction on it, so you can run the chip's straps and wide signals across the block.
-Inside the block, signals and clocks use Metal1 to Metal5, and the grid uses Metal1, Metal5 and TopMetal1.
-
-The static IR drop limit is 3% of the supply on each rail, measured from the block's TopMetal1 pins to the cells.
-That 3% is the block's own share, because the drops of the levels add.
-The drop of the chip's grid from the pads down to the TopMetal1 pins must be budgeted separately at the top.
-The final layout of run *Full run from a clean checkout* drops 0.08% (0.91 mV) from those pins at the workload's power.
+   * - Pins
+     - Position
+   * - west edge group
+     - 677.9 to 740.9 um above the south die edge
+   * - east edge group
+     - 497.3 to 803.9 um above the south die edge
+   * - scan_in, scan_out
+     - 774.7 to 810.7 um from the west die edge
+   * - test_mode, scan_en
+     - 1,062.7 and 1,065.1 um from the west die edge
+   * - clk
+     - 39.5 um above the south die edge
 
 
 Clock
 -----
 
-clk enters on the west edge near the southwest corner, where the chip's clock generator sits.
-A trunk of three strong buffers runs from the pin to the centre of the core, and a tree of four buffer stages reaches the clock gates. Each gate is cloned by location so that its registers span at most 250 um, and every gate drives exactly three buffer stages, so every gated register sits at the same depth. The SRAM clock pins and the few ungated registers are tapped from the tree at the registers' mean arrival, the SRAM pins 0.1 ns earlier.
+clk enters near the southwest corner.
+A trunk of strong buffers runs from the pin north along the west corridor and east along the middle band to the centre of the core, and a tree of four buffer stages reaches the clock gates.
+Each gate is cloned by location so that its registers span at most 250 um, and every gate drives three buffer stages, so every gated register sits at the same depth.
+The SRAM clock pins and the few ungated registers are tapped at the gated registers' mean arrival, the SRAM pins 0.1 ns earlier.
 
-The insertion delay that the block presents at the clk pin is at most 2.7 ns at the slow corner, with a skew of at most 0.6 ns, SRAM clock pins included.
-The Liberty models carry it as the minimum and maximum clock-tree path of clk.
-On the extracted layout of run *Full run from a clean checkout*, ``make clock-report`` reads 2.356 ns of insertion delay and 0.410 ns of skew at the slow corner, with the SRAM clock pins at 2.034 to 2.192 ns.
-Use the figures of the models that you receive.
+The port budgets are counted from the mean clock arrival at the block's registers.
+Your clock tree must therefore deliver the launching and capturing edges of the neighbouring blocks balanced to clk plus this mean insertion delay at each corner.
+The Liberty models carry the block's clock-tree path as the minimum and maximum latency of clk, so a top-level timing run with the models balances against it directly.
+Use the figures of the models that you receive, and the table below for planning.
+
+.. list-table:: Clock insertion delay and skew
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - mean arrival at the registers (insertion delay to balance)
+     - 1.990 ns
+     - 1.295 ns
+     - 0.895 ns
+     - run *Full run from a clean checkout*, sign-off ``clocks``
+   * - largest insertion delay over every sink (limit 2.7 ns)
+     - 2.356 ns
+     - not measured
+     - not measured
+     - run *Full run from a clean checkout*, ``make clock-report``
+   * - insertion delay at the SRAM clock pins
+     - 2.034 to 2.192 ns
+     - not measured
+     - not measured
+     - run *Full run from a clean checkout*, ``make clock-report``
+   * - skew over every sink, SRAM pins included (limit 0.6 ns)
+     - 0.410 ns
+     - not measured
+     - not measured
+     - run *Full run from a clean checkout*, ``make clock-report``
+   * - skew at the port registers
+     - 0.251 ns
+     -
+     -
+     - run *Full run from a clean checkout*, sign-off ``clocks`` (port_skew_ns)
+   * - clock-pin slew (limit 150 ps)
+     -
+     - 81 ps
+     -
+     - run *Full run from a clean checkout*, sign-off ``clocks``
+
+The insertion delay and skew limits of the specification are held at the slow corner, where the tree is slowest.
 
 
 Port timing
 -----------
 
-The port budgets are part of the block's locked limits.
-An input delay is the time that the chip may take from the clock edge to the block's input pin.
+The port budgets are part of the block's locked limits and are written into the sign-off constraints of each mode.
+An input delay is the time that the chip may take from its launching clock edge to the block's input pin.
 An output delay is the time that the chip may take from the block's output pin to its own capturing register.
 Both are referred to the mean clock arrival at the block's registers, so the block's insertion delay is not charged to your side.
 Minimum delays are zero in every case.
 
-.. list-table::
+.. list-table:: Port budgets
    :header-rows: 1
 
    * - Ports
@@ -146,7 +163,7 @@ Minimum delays are zero in every case.
      - 3.75 ns
      - sg13g2_buf_4
      - 30 fF
-   * - other ports
+   * - rst_n, stat_overflow, stat_cfg_error, scan ports
      - func
      - 3.0 ns
      - 3.0 ns
@@ -157,16 +174,30 @@ Minimum delays are zero in every case.
      - 10 ns
      - 10 ns
      - sg13g2_buf_4
-     - 10 fF
+     - 10 fF, 30 fF on the m_axis outputs
 
-The result stream crosses the die to the detector, which is why it has the larger budget and load.
-Setup is closed at the slow corner (1.08 V, 125 C) with 0.225 ns of uncertainty and 5% derates, and hold at both corners with 0.05 ns.
+In both modes the constraints load the m_axis outputs with 30 fF.
+Setup is closed at the slow corner (1.08 V, 125 C) with 0.225 ns of uncertainty and 5% derates, and hold at the slow, typical and fast corners with 0.05 ns.
+rst_n is an asynchronous input, so its budget is a bound instead of a clocked delay (see `Reset`_).
 
 
-Reset and modes
----------------
+Reset
+-----
 
-.. list-table::
+rst_n is active low and is the only reset.
+Its assertion is asynchronous, and its release passes the two-stage synchronizer pc_reset_sync.
+Hold rst_n low for at least 4 cycles with the clock running, so that every clock-gate latch and both ports of every SRAM see the cleared enables.
+s_axis_tready stays low while rst_n is low and for two cycles after its release, and the first cycle with s_axis_tready high accepts a beat.
+m_axis_tvalid is low throughout reset, and m_axis_tready is ignored.
+
+In functional mode the path from rst_n to every reset pin is held to one period (7.5 ns) from the pin, without a hold check.
+With test_mode high the synchronizer is bypassed, and rst_n reaches every reset pin directly within 40 ns.
+
+
+Modes and scan
+--------------
+
+.. list-table:: Modes
    :header-rows: 1
 
    * - Mode
@@ -183,47 +214,176 @@ Reset and modes
      - 25 MHz
 
 Hold test_mode and scan_en low in functional operation.
-The functional constraints fix both at 0, so no other value is timed.
-
-rst_n is active low.
-Its assertion is asynchronous, and its release passes a two-stage synchronizer.
-Hold rst_n low for at least 4 cycles with the clock running, so that every clock-gate latch and every SRAM port sees the cleared enables.
-s_axis_tready stays low while rst_n is low and for two cycles after its release, and the first cycle with s_axis_tready high accepts a beat.
-rst_n has the 3.0 ns input budget of the control ports, and its path to every reset pin is held to one period.
-
-With test_mode high the synchronizer is bypassed, and rst_n reaches every reset pin directly, within 40 ns.
-Hold rst_n high while you shift, because a low rst_n clears every flip-flop with a reset in the middle of the chains.
-
-
-Scan
-----
+Each mode's constraints fix both pins at a constant, so a change of either one is not timed by sign-off.
+Allow at least 40 ns between a change of scan_en or test_mode and the next clock edge.
+The implementation constraints held these paths to five functional periods (37.5 ns).
 
 The block is full scan with eight chains, scan_in[i] to scan_out[i].
-The chains are stitched after global placement by location.
-The scan flip-flops are ordered along a serpentine path over horizontal strips 40 um high, from the south core edge to the north one, and the path is cut into eight equal parts.
+The chains are stitched after global placement along a serpentine path over horizontal strips 40 um high, from the south core edge to the north one, and the path is cut into eight parts.
 Chain 0 therefore covers the southern part of the core and chain 7 the northern part.
+Each scan_out is driven by an sg13g2_buf_2 placed beside the last flip-flop of its chain.
 
-.. list-table::
+To shift, raise test_mode, hold rst_n high, raise scan_en and clock at 25 MHz.
+Shift at least as many cycles as the longest chain has flip-flops.
+A low rst_n during shift clears every flip-flop with a reset in the middle of the chains.
+With scan_en high every clock gate is open, and both enables of every SRAM are held low, so shifting never reads or writes a memory.
+The SRAMs and the two flip-flops of the reset synchronizer are not in the chains.
+Only scan shift is a timed mode, and capture is not timed as a mode of its own.
+
+.. list-table:: Scan chains on the layout of run *Full run from a clean checkout*
    :header-rows: 1
 
    * - Item
      - Value
-   * - chains
-     - 8
-   * - scan flip-flops on the current layout
-     - 7,437
-   * - length
-     - 930 (chains 0 to 4) and 929 (chains 5 to 7)
+   * - scan flip-flops
+     - 7,537
+   * - chain 0
+     - 943 flip-flops
+   * - chains 1 to 7
+     - 942 flip-flops each
    * - shift clock
      - 25 MHz on clk
-   * - scan_out driver
-     - sg13g2_buf_2 beside the last flip-flop of the chain
+   * - shift through every chain of the final netlist
+     - passed (``make check-scan``)
 
-The two flip-flops of the reset synchronizer are not scan flip-flops, so no chain passes through the synchronizer's first stage.
-The SRAMs are not in the chains.
-With scan_en high every clock gate is open, and both enables of every SRAM are held low, so shifting never reads or writes a memory.
-Only scan shift is a timed test mode, and capture is not timed as a mode of its own.
-The own scan shift simulation (``make check-scan``) shifts a pattern through all eight chains of the final netlist (7,537 flip-flops, 942 or 943 a chain).
+The chain lengths follow from the flip-flop count, so they change when the count does.
+
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps.
+They are 6 um wide and run north to south across the core, VDD and VSS alternating, each net on a 75.6 um pitch.
+Connect the chip's grid to them with vias from TopMetal2.
+
+TopMetal2 is reserved for the chip.
+The block puts no shape on it, and the LEF abstract declares no obstruction on it, so you can run the chip's straps and wide signals across the block.
+Inside the block, signals and clocks use Metal1 to Metal5, and the grid uses Metal1, Metal5 and TopMetal1.
+
+The static IR drop target is 3% of the supply on each rail, from the chip's pads to the cells.
+The drops of the chip's grid and of the block's own grid add, so the 3% is shared between the two levels.
+The block is checked from its TopMetal1 pins down to the cells.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Share
+     - Drop per rail
+     - Source
+   * - block, TopMetal1 pins to the cells, at the workload's power (160.9 mW)
+     - 0.08% (0.91 mV)
+     - run *Full run from a clean checkout*, sign-off ``ir`` and ``power``
+   * - left for the chip, pads to the block's TopMetal1 pins
+     - 2.92% (35.1 mV)
+     - 3% less the block's drop, of the 1.2 V supply
+
+Budget the chip's grid over the block within the second row.
+
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout into ``build/views/``.
+It runs whatever stages are missing, from synthesis through routing and finishing.
+
+.. list-table:: Hand-off views in ``build/views/``
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``iliamna_pc.gds``
+     - layout with the cells' and the SRAMs' layouts merged in
+   * - LEF abstract
+     - ``iliamna_pc.lef``
+     - outline, pins, and obstructions on Metal1 to TopMetal1
+   * - netlist
+     - ``iliamna_pc.v``
+     - scan-inserted netlist of the routed layout, chains stitched, filler cells removed
+   * - Liberty, slow
+     - ``iliamna_pc_slow.lib``
+     - timing model at 1.08 V and 125 C from the slow parasitics
+   * - Liberty, fast
+     - ``iliamna_pc_fast.lib``
+     - timing model at 1.32 V and -40 C from the fast parasitics
+   * - SPEF
+     - ``iliamna_pc_slow.spef``, ``iliamna_pc_fast.spef``
+     - parasitics of the routed layout at the slow and fast corners
+   * - SDC
+     - ``iliamna_pc.func.sdc``, ``iliamna_pc.shift.sdc``
+     - the constraints of the functional and the scan shift mode
+
+The LEF abstract and both Liberty models are also committed under ``views/``, and sign-off holds the committed files equal to the rebuilt ones (Liberty figures within 1%).
+You can therefore plan with the committed files without running the flow.
+
+Each Liberty model is written in a session that loads its corner alone, because with both corners loaded the fast model would take the slow corner's clock-to-output.
+The models are written with a clock source latency of zero and without driving cells on the inputs, and the top adds its own.
+
+The parasitics are extracted with the platform's nominal rules.
+The slow file carries 12% more capacitance and the fast file 12% less, which is the spread between the kit's maximum and minimum extraction.
+
+.. list-table:: Checks of the views
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it holds
+   * - ``make check-views``
+     - the LEF abstract against the layout, and the port-to-register slacks of each Liberty model against flat timing of the routed layout at the same corner, within 10 ps
+   * - sign-off ``rebuilt``
+     - the committed LEF abstract and Liberty models against the ones just built
+   * - sign-off ``drc``, ``lvs``
+     - the GDS against the kit's main DRC rules with no waiver, and against the netlist
+   * - sign-off ``equiv``, ``gatesim``
+     - the final netlist against the synthesized netlist, and the testbench on the final netlist
+   * - sign-off ``parasitics``
+     - every loaded net of the layout annotated at each corner
+
+Run *Full run from a clean checkout* passed drc, lvs, equiv, gatesim and parasitics.
+It was made before the views were committed and before ``make check-views`` existed, so neither that check nor ``rebuilt`` has a recorded result yet.
+
+
+Measured behaviour
+------------------
+
+The specification asks for three figures beside the sign-off checks.
+
+.. list-table:: Latency, stall response and stalled power
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Figure
+     - Target
+     - Result
+     - Source
+   * - processing latency, stalls excluded
+     - constant, at most 28 cycles
+     - 22 cycles, spread 0 over every testbench run
+     - run *Full run from a clean checkout*, testbench (bench_latency_cycles, latency_spread)
+   * - stall response
+     - every pipeline register and all eight SRAM enables frozen in the cycle after a waiting beat meets m_axis_tready low
+     - 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist
+     - run *Full run from a clean checkout*, ``make check-stall``
+   * - standard-cell power at full load, slow corner
+     -
+     - 99.8 mW
+     - run *Full run from a clean checkout*, ``make check-power``
+   * - standard-cell power while stalled, slow corner
+     - at most 15% of full load
+     - 6.15 mW, 6.2% of full load
+     - run *Full run from a clean checkout*, ``make check-power``
+   * - standard-cell power while stalled, typical corner
+     - at most 15% of full load
+     - 6.1% of full load
+     - run *Full run from a clean checkout*, ``make check-power``
+
+The latency counts from the input handshake to the first beat of the vector, for a sample whose slot starts in the cycle after its handshake.
+Range-gate alignment can use it as a constant offset.
+A stall delays the later vectors of the window by its length until an input gap absorbs the delay.
+The power figures use the sustained run's activity on the final netlist with extracted parasitics, over its load window and its stall window.
 
 
 What you must keep
@@ -241,42 +401,13 @@ Within that budget the 16-entry input FIFO never overflows.
 A beat that meets a full FIFO is dropped and sets stat_overflow, and a dropped configuration packet sets stat_cfg_error.
 Both flags stay set until reset, so watch them at the top.
 
-The processing latency is 22 cycles from the input handshake to the first beat of the vector, for a sample whose slot starts in the cycle after its handshake.
-Range-gate alignment can use it as a constant offset.
-A stall delays the later vectors of the window by its length until an input gap absorbs the delay.
 
+Known limits
+------------
 
-Status of the figures
----------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 48
-
-   * - Figure
-     - Target
-     - Status
-   * - processing latency
-     - at most 28 cycles
-     - 22 cycles, measured by the testbench on the RTL
-   * - sustained rate
-     - 33.3 MSa/s
-     - 33.3 MSa/s, measured by the testbench on the RTL
-   * - die and starting utilization
-     - 3:2, 54%
-     - 2,127.00 by 1,418.00 um at 54.14%, fixed at RTL freeze
-   * - clock insertion delay and skew
-     - 2.7 ns, 0.6 ns
-     - 2.356 ns and 0.410 ns
-   * - static IR drop
-     - 3% per rail
-     - 0.08% (0.91 mV)
-   * - stall response
-     - freeze in the next cycle
-     - held on the final netlist
-   * - standard-cell power while stalled
-     - 15% of full load
-     - 6.2% at the slow corner, with parasitics
-   * - scan shift through every chain
-     - every chain
-     - all eight chains on the final netlist
+* The block is not signed off. Run *Full run from a clean checkout* leaves two items open: setup at the slow corner misses by 0.006 ns on one SRAM read-data path, and four SRAM read-data pins drive more than their 64 fF limit (worst 83.7 fF).
+* The block is built with four lanes. The two-lane option (LANES = 2) can be synthesized, but the top-level testbench does not run it, and no views or sign-off exist for it.
+* The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
+* Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
+* DRC runs the kit's main rules. The kit's extra rules are left out at this size, as in a release of the kit, so run them at the top if your flow needs them.
+* The IR drop is static, at the power of the sustained run.

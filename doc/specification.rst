@@ -481,7 +481,7 @@ Every delay-line read is at least 15 samples older than the sample written in th
 Sizing parameter
 ----------------
 
-LANES is a parameter of the top with the legal values 4 and 2.
+LANES is a parameter of the top with the legal values 4 and 2, and the block is built with 4.
 It does not change any result, so the reference model is the same for both.
 
 .. list-table::
@@ -493,24 +493,58 @@ It does not change any result, so the reference model is the same for both.
      - Latency
      - Delay line
      - Corner turn
+     - SRAMs
    * - 4
      - 4 cycles
      - 33.3 MSa/s
      - 22 cycles
      - four banks of 64 samples
      - four memories of 4 bins, address {k mod 4, n mod 16}
+     - 8
    * - 2
      - 8 cycles
      - 16.7 MSa/s
      - 26 cycles
      - two banks of 128 samples, bank (n/128) mod 2, address n mod 128
      - two memories of 8 bins, address {k mod 8, n mod 16}
+     - 4
 
 Stage one and stage two keep their three multipliers in both cases.
-LANES = 2 was the accepted fallback if trial synthesis showed four lanes to be too large.
-Trial synthesis gave about 54,000 cells at LANES = 4 and 42,000 at LANES = 2 (run record *Trial synthesis and the lane count*).
-Both lie above the planned 31,000, and LANES = 2 would halve the rate below the specification's 33.3 MSa/s, so LANES is 4.
-The netlist at RTL freeze has 54,050 cells, within the specification's ceiling of 62,000.
+
+The plan estimated about 31,000 cells at four lanes and accepted two lanes as the fallback if trial synthesis came in heavy.
+Trial synthesis came in well above the estimate at both values.
+
+.. list-table:: Cell counts against the plan
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - Netlist
+     - LANES
+     - Logic cells
+     - Source
+   * - plan's estimate
+     - 4
+     - about 31,000
+     - requirements
+   * - trial synthesis
+     - 4
+     - 54,097
+     - run record *Trial synthesis and the lane count*
+   * - trial synthesis
+     - 2
+     - 42,434
+     - run record *Trial synthesis and the lane count*
+   * - RTL freeze
+     - 4
+     - 54,048
+     - run *Full run from a clean checkout*, sign-off ``size``
+
+Two lanes would still miss the estimate by more than a third.
+They would also halve the rate to 16.7 MSa/s, below the 33.3 MSa/s that this specification requires, and leave four SRAMs instead of the eight described under *Memories*.
+LANES = 4 therefore stands, and the planned size is corrected to about 54,000 cells, within the sign-off ceiling of 62,000.
+
+The two-lane build is a synthesizable option only.
+You can synthesize it with ``make synth LANES=2``, but the top-level testbench runs LANES = 4 alone, so no two-lane design is simulated at the top level, and its latency and rate above are read from the RTL.
 
 
 Floorplan

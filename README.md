@@ -55,12 +55,15 @@ the specification's uncertainty.
 | Slew, capacitance, fanout | Liberty and SDC limits | 4 SRAM read-data pins over 64 fF | sign-off `electrical` (open) |
 | DRC and LVS | clean, no waiver | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains shift correctly on the final netlist | own `check-scan` |
-| Cell count | about 31,000 (ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
+| Cell count | about 54,000, corrected from the plan's 31,000 (ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
 
-The cell count is above the plan's estimate of 31,000. Two lanes would come nearer
-(42,434 cells) but halve the throughput below the specification's 33.3 MSa/s, so four
-lanes stand (run "Trial synthesis and the lane count").
+Trial synthesis gave 54,097 logic cells at four lanes and 42,434 at two (run "Trial
+synthesis and the lane count"), both well above the plan's estimate of 31,000. Two lanes
+would halve the throughput to 16.7 MSa/s, below the specification's 33.3 MSa/s, and the
+eight SRAMs to four. Four lanes therefore stand, and the planned size is corrected to
+about 54,000 cells. The netlist at RTL freeze has 54,048 (run "Full run from a clean
+checkout").
 
 ## Building
 
@@ -90,8 +93,11 @@ Other targets:
 | `make signoff` | everything from a clean checkout, the full sign-off and the own checks |
 | `make own-checks` | the project's own checks on the final views |
 
-Results go to `build/`, which may be a link to a cache folder. `LANES=2` selects the
-two-lane fallback at synthesis.
+Results go to `build/`, which may be a link to a cache folder.
+
+`make synth LANES=2` synthesizes the two-lane option (netlist under `build/flow/results/`,
+variant `lanes2`). It is a synthesizable option only. The top-level testbench does not
+run it, and no views or sign-off exist for it.
 
 ## Layout of the repository
 
