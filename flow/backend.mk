@@ -11,7 +11,7 @@ CLOCK_LATENCY_LIMIT ?= 2.7
 CLOCK_SKEW_LIMIT ?= 0.6
 MODE_SDCS ?= $(PROJECT_ROOT)/constraints/iliamna_pc.func.sdc $(PROJECT_ROOT)/constraints/iliamna_pc.shift.sdc
 SDC_SOURCES ?= $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
-BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl
+BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl $(FLOW_DIR)/rebuffer_strings.tcl
 
 # Threads, optionally pinned to a CPU list (taskset -c)
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB)

@@ -316,6 +316,16 @@ report_corner_slack tree
 repair_timing -setup_margin 0.0 -hold_margin 0.03 -verbose
 progress "timing repaired"
 
+# Remove strings of rebuffer cells, and repair those paths by sizing
+source $::env(FLOW_DIR)/rebuffer_strings.tcl
+if {[remove_rebuffer_strings] > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.0 -skip_buffering
+    repair_timing -hold -hold_margin 0.03
+    progress "rebuffer strings removed"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -81,7 +81,7 @@ $(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)) $(FLO
 $(eval $(call stamp_rule,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(FLOORPLAN_ENV)))
 $(eval $(call stamp_rule,grid,$(FLOW_DIR)/grid.tcl,))
 $(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/sram_capture.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))
-$(eval $(call stamp_rule,repair,$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/tie_sharing.tcl,$(REPAIR_ENV)))
+$(eval $(call stamp_rule,repair,$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/rebuffer_strings.tcl $(FLOW_DIR)/tie_sharing.tcl,$(REPAIR_ENV)))
 $(eval $(call stamp_rule,detail,$(FLOW_DIR)/detail.tcl,))
 
 # Stages

@@ -27,33 +27,12 @@ estimate_parasitics -placement
 # Setup at the slow corner
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-# Remove strings of rebuffer cells
-# Setup repair can leave dozens of single-load buffers in series on a side path and then fail on it; the
-# strings are removed and the path repaired again.
-set block [ord::get_db_block]
-set strings {}
-foreach inst [$block getInsts] {
-    if {![string match "rebuffer*" [$inst getName]]} {
-        continue
-    }
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getITerms]] != 2} {
-        continue
-    }
-    foreach iterm [$output_net getITerms] {
-        set load [$iterm getInst]
-        if {$load ne $inst && [string match "rebuffer*" [$load getName]]} {
-            lappend strings [$inst getName]
-        }
-    }
-}
-puts "Rebuffer cells in strings: [llength $strings]"
-if {[llength $strings] > 0} {
-    remove_buffers {*}$strings
+# Remove strings of rebuffer cells, and repair those paths by sizing
+source $::env(FLOW_DIR)/rebuffer_strings.tcl
+if {[remove_rebuffer_strings] > 0} {
     detailed_placement
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
 }
 
 # Hold at both corners

@@ -45,6 +45,20 @@ if {$worst_setup < 0.0 || $worst_hold < $hold_margin} {
     global_route -congestion_report_file $report_dir/global_route_congestion_timing.rpt -verbose
     estimate_parasitics -global_routing
 }
+
+# Remove strings of rebuffer cells, and repair those paths by sizing
+source $::env(FLOW_DIR)/rebuffer_strings.tcl
+if {[remove_rebuffer_strings] > 0} {
+    detailed_placement
+    global_route -congestion_report_file $report_dir/global_route_congestion_strings.rpt
+    estimate_parasitics -global_routing
+    report_corner_slack global_strings_removed
+    repair_timing -setup -setup_margin 0.0 -skip_buffering
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -congestion_report_file $report_dir/global_route_congestion_strings_repaired.rpt
+    estimate_parasitics -global_routing
+}
 report_corner_slack global_repaired
 progress "repair at global route done"
 
