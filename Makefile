@@ -20,10 +20,13 @@ help:
 	@echo "make bench      signoff lock, design and testbench checks"
 	@echo "make ci         what continuous integration runs"
 	@echo "make placed     synthesis, floorplan, grid and placement"
+	@echo "make views      every hand-off view of the final layout, in build/views"
+	@echo "make check-views  the abstract and the timing models against the final layout"
 	@echo "make signoff    every stage to GDS, the full sign-off and the own checks"
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include scripts/checks.mk
 
 # Reference model and vectors

@@ -1,4 +1,4 @@
-# Iliamna-PC clock tree, routing, finishing and views
+# Iliamna-PC clock tree, routing and finishing
 
 # Settings
 # flow.mk comes first and gives the stage folder, the views and the constraints.
@@ -25,15 +25,13 @@ endef
 
 FINAL_FILES := $(addprefix $(STAGE_DIR)/,10_final.odb 10_final.def 10_final.v \
     $(BACKEND_DESIGN)_slow.spef $(BACKEND_DESIGN)_fast.spef $(BACKEND_DESIGN).sdc $(BACKEND_DESIGN).lef)
-VIEW_FILES := $(STAGE_DIR)/views/$(BACKEND_DESIGN)_slow.lib $(STAGE_DIR)/views/$(BACKEND_DESIGN)_fast.lib
 
-.PHONY: cts route eco finish gds views clock-report clock-report-cts
+.PHONY: cts route eco finish gds clock-report clock-report-cts
 cts: $(STAGE_DIR)/7_cts.odb
 route: $(STAGE_DIR)/9_route.odb
 eco: $(STAGE_DIR)/9_eco.odb
 finish: $(FINAL_FILES) $(STAGE_DIR)/10_final.gds
 gds: $(STAGE_DIR)/10_final.gds
-views: $(VIEW_FILES) $(STAGE_DIR)/$(BACKEND_DESIGN).lef $(STAGE_DIR)/$(BACKEND_DESIGN).sdc
 
 # Content stamps of the back-end stages (stamp_rule comes from flow.mk)
 $(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
@@ -41,7 +39,6 @@ $(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_
 $(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
 $(eval $(call stamp_rule,finish,$(FLOW_DIR)/finish.tcl $(BACKEND_SETUP),))
 $(eval $(call stamp_rule,gds,$(FLOW_DIR)/stream_gds.py,))
-$(eval $(call stamp_rule,views,$(FLOW_DIR)/timing_model.tcl,))
 
 # Clock tree and repair
 $(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(STAMP_DIR)/cts.sha
@@ -67,11 +64,6 @@ $(STAGE_DIR)/10_final.gds: $(STAGE_DIR)/10_final.def $(STAMP_DIR)/gds.sha
 	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef" \
 	    -rd cell_gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds" \
 	    -rd platform_dir=$(PLATFORM_DIR) > $(FLOW_LOGS)/gds.log 2>&1 || (tail $(FLOW_LOGS)/gds.log; exit 1)
-
-# Timing models, one corner a session
-$(STAGE_DIR)/views/$(BACKEND_DESIGN)_%.lib: $(STAGE_DIR)/10_final.odb $(STAGE_DIR)/$(BACKEND_DESIGN).sdc \
-    $(STAMP_DIR)/views.sha
-	$(call run_backend,timing_model_$*,MODEL_CORNER=$*,$(FLOW_DIR)/timing_model.tcl)
 
 # Insertion delay, skew and clock slew, on the extracted layout or on the tree with placement estimates
 CLOCK_REPORT = $(BACKEND_ENV) CLOCK_MODE_SDCS="$(MODE_SDCS)" CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) \
