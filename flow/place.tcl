@@ -12,9 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-Metal5 0.3
 
-# Read-capture registers beside their SRAM pins, held while the rest is placed
+# Read-capture registers beside their SRAM pins, held while the rest is placed outside the channels
 source $::env(FLOW_DIR)/sram_capture.tcl
 place_read_capture $::env(SRAM_HALO)
+block_channel_middles $::env(SRAM_HALO) $::env(CHANNEL_OPEN_ROWS)
 
 # Place for timing and routability
 # A target density of 0.60 leaves room for scan, repair buffers and the clock tree around the channel mouths.

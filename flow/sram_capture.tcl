@@ -132,3 +132,48 @@ proc release_read_capture {} {
     }
     puts "READ CAPTURE released [llength $::read_capture_insts] registers to PLACED"
 }
+
+# Block the middle of each pin channel
+# Logic placed in a channel reaches the middle band only around the ends of its 703 um memory strips, since
+# no free vertical layer crosses them. Such detours set the worst setup paths, two memory input slews and a
+# clock pin's slew in the run with the capture registers in place. The rows next to each halo stay open for
+# the capture registers and the memories' other interface cells; the rows between them are blocked.
+proc block_channel_middles {halo_um open_rows} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set rows [read_capture_rows $block]
+    set boxes [lmap sram [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""] {$sram getBBox}]
+    set channels 0
+    foreach lower $boxes {
+        foreach upper $boxes {
+            if {[$lower xMin] != [$upper xMin] || [$lower yMax] >= [$upper yMin]
+                || [$upper yMin] - [$lower yMax] > 200 * $dbu} {
+                continue
+            }
+            set bottom [expr {[$lower yMax] + $halo}]
+            set top [expr {[$upper yMin] - $halo}]
+            set inside {}
+            foreach row $rows {
+                lassign $row y0 y1 rx0 rx1
+                if {$y0 >= $bottom && $y1 <= $top && $rx0 <= [$lower xMin] && $rx1 >= [$lower xMax]} {
+                    lappend inside $row
+                }
+            }
+            set inside [lsort -unique -integer -index 0 $inside]
+            set blocked [lrange $inside $open_rows end-$open_rows]
+            if {[llength $blocked] == 0} {
+                error "channel above [expr {[$lower yMax] / double($dbu)}] um has [llength $inside] rows, none to block"
+            }
+            odb::dbBlockage_create $block [$lower xMin] [lindex $blocked 0 0] [$lower xMax] [lindex $blocked end 1]
+            puts [format "CHANNEL %.2f to %.2f um, x %.2f to %.2f um: %d rows, %d blocked" \
+                [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] [expr {[$lower xMin] / double($dbu)}] \
+                [expr {[$lower xMax] / double($dbu)}] [llength $inside] [llength $blocked]]
+            incr channels
+        }
+    }
+    if {$channels == 0} {
+        error "no pin channel found between facing memories"
+    }
+}
