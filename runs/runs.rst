@@ -64,3 +64,11 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,095,107
+   * - Read capture in the pin channel
+     - sign-off timing
+     - -0.944
+     - -15.74
+     - +0.017
+     - 0
+     - 0
+     - n/a
