@@ -47,7 +47,7 @@ check-scan:
 # Run every check even when one fails, then fail if any did
 own-checks:
 	@failed=""; \
-	for target in check-floorplan clock-report check-reset-x check-stall check-power check-topmetal2 check-scan; do \
+	for target in check-floorplan clock-report check-reset-x check-stall check-power check-topmetal2 check-scan check-views; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; echo "FAIL"; exit 1; fi; \
