@@ -49,12 +49,11 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/7_cts.odb $(STAMP_DIR)/route.sha
 	$(call run_backend,route,,$(FLOW_DIR)/route.tcl)
 
 # Repair of the misses that the extracted wires show, on the routed layout
-# Not yet in the finish chain: on the first layout it fixed setup but not the memory-pin slew (runs/).
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F),$(FLOW_DIR)/eco.tcl)
 
 # Final database, netlist, parasitics, constraints and abstract
-$(FINAL_FILES) &: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/finish.sha
+$(FINAL_FILES) &: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/finish.sha
 	$(call run_backend,finish,FINISH_INPUT_ODB=$<,$(FLOW_DIR)/finish.tcl)
 
 # Stream with the cells' and the SRAM's layouts

@@ -1,9 +1,5 @@
 # Engineering change on the routed layout
 
-# Repairs the slew, capacitance, fanout, setup and hold misses that the extracted wires show after routing,
-# and moves nothing else: only new and resized cells are legalized, and only the nets whose pins changed or
-# moved lose their wires and are routed again.
-
 set eco_script [file normalize [info script]]
 source [file join [file dirname $eco_script] backend_setup.tcl]
 
@@ -19,6 +15,15 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.03
 set hold_margin 0.03
+
+# Rounds
+# Each round is judged on a fresh extraction of its own wires, and costs a detailed route.
+set max_rounds 3
+
+# Buffer beside a driver whose extracted load the repair does not see
+# repair_design sizes its buffer trees on estimated wires, which here run 25 to 40% below the extracted
+# ones on long nets, so it leaves such nets as they are. A strong buffer beside the driver takes the wire.
+set driver_buffer_cell sg13g2_buf_8
 
 # Extraction
 # The rules are nominal; the slow corner takes 12% more capacitance and the fast corner 12% less, as in the
@@ -49,7 +54,6 @@ proc extract_corners {odb tag} {
 
 load_stage $eco_input {slow fast}
 set block [ord::get_db_block]
-set design [$block getName]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Routing layers and reserves, as in the routing stage
@@ -63,31 +67,80 @@ proc is_diode {inst} {
     return [string equal [[$inst getMaster] getName] $::diode_cell]
 }
 
-# Violators of one check at one corner, as {pin ...}, from OpenSTA's report
-proc violators {check corner} {
-    set file $::report_dir/eco_violators.tmp
-    report_check_types -$check -violators -scenes $corner > $file
+proc db_net {net} {
+    return [sta::sta_to_db_net $net]
+}
+
+proc sta_net {net} {
+    return [get_nets [$net getName]]
+}
+
+# Net of a pin or port name
+proc named_net {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        return [get_nets -of_objects $pin]
+    }
+    return [sta_net [[$::block findBTerm $name] getNet]]
+}
+
+# Limit checks of one kind at one corner, worst slack first, as {pin limit value slack}
+proc limit_checks {check corner args} {
+    set file $::report_dir/eco_checks.tmp
+    report_check_types -$check -max_count 5000 -scenes $corner -digits 4 -no_line_splits {*}$args > $file
     set stream [open $file]
-    set names {}
+    set records {}
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^(\S+)\s+.*VIOLATED} $line -> name]} {
-            lappend names $name
+        if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> pin limit value slack]} {
+            lappend records [list $pin $limit $value $slack]
         }
     }
     close $stream
     file delete $file
-    return $names
+    return $records
 }
 
-# Loads of a driver pin or input port other than antenna diodes
-proc signal_fanout {name} {
-    if {[string first / $name] >= 0} {
-        set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
-    } else {
-        set net [[$::block findBTerm $name] getNet]
+# Limit checks of one kind at one corner that reach every pin within a margin
+# The report lists pins by slack, not by their share of the limit, so a pin beyond its end can still be
+# within the margin if its limit is large enough. For capacitance, the nets whose load could hide such a
+# pin are checked one by one; for slew, the list must reach past the margin of its largest limit.
+proc margin_checks {check corner margin} {
+    set records [limit_checks $check $corner]
+    if {[llength $records] == 0} {
+        error "no $check checks reported at the $corner corner"
     }
+    set last [lindex $records end 3]
+    if {$last < 0} {
+        error "more than [llength $records] $check violations at the $corner corner"
+    }
+    if {$check eq "max_capacitance"} {
+        set bound [expr {$last * (100.0 - $margin) / $margin}]
+        set listed [dict create]
+        foreach record $records {
+            dict set listed [lindex $record 0] 1
+        }
+        foreach net [get_nets *] {
+            if {[sta::capacitance_sta_ui [$net capacitance [sta::find_scene $corner] max]] > $bound} {
+                foreach record [limit_checks $check $corner -net $net] {
+                    if {![dict exists $listed [lindex $record 0]]} {
+                        lappend records $record
+                    }
+                }
+            }
+        }
+    } else {
+        set largest [tcl::mathfunc::max {*}[lmap record $records {lindex $record 1}]]
+        if {$last < $largest * $margin / 100.0} {
+            error "the $check list at the $corner corner ends within the margin"
+        }
+    }
+    return $records
+}
+
+# Loads of a net other than antenna diodes
+proc signal_loads {net} {
     set loads 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [[db_net $net] getITerms] {
         if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
             incr loads
         }
@@ -95,90 +148,177 @@ proc signal_fanout {name} {
     return $loads
 }
 
-# Slew, capacitance and fanout violators and slack at each corner; fanout also without the antenna diodes,
-# which sign-off leaves aside
-proc report_electrical {label} {
+# Fanout violators at a corner, as {pin limit loads-without-diodes}
+proc fanout_checks {corner} {
+    set file $::report_dir/eco_checks.tmp
+    report_check_types -max_fanout -violators -scenes $corner -no_line_splits > $file
+    set stream [open $file]
+    set records {}
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^(\S+)\s+(\d+)\s+\d+\s.*VIOLATED} $line -> pin limit]} {
+            lappend records [list $pin $limit [signal_loads [named_net $pin]]]
+        }
+    }
+    close $stream
+    file delete $file
+    return $records
+}
+
+# Violations by class at each corner, and the pins within the slew and capacitance margins
+# Fanout counts the loads without antenna diodes, as sign-off does; the count with them is printed beside.
+proc eco_status {} {
+    set status [dict create]
+    set margin_pins {}
     foreach corner $::stage_corners {
-        set slew [llength [violators max_slew $corner]]
-        set cap [llength [violators max_capacitance $corner]]
-        set fanout_pins [violators max_fanout $corner]
-        set signal 0
-        foreach pin $fanout_pins {
-            if {[signal_fanout $pin] > 8} {
-                incr signal
+        foreach check {max_slew max_capacitance} margin [list $::slew_margin $::cap_margin] class {slew cap} {
+            set over 0
+            set near 0
+            foreach record [margin_checks $check $corner $margin] {
+                lassign $record pin limit value slack
+                if {$slack < 0} {
+                    incr over
+                }
+                if {$slack < $limit * $margin / 100.0} {
+                    incr near
+                    lappend margin_pins $pin
+                }
+            }
+            dict set status $corner $class $over
+            dict set status $corner ${class}_near $near
+        }
+        set fanout 0
+        set fanout_diodes 0
+        foreach record [fanout_checks $corner] {
+            lassign $record pin limit loads
+            incr fanout_diodes
+            if {$loads > $limit} {
+                incr fanout
             }
         }
-        puts [format "ELECTRICAL %-8s %-4s slew %3d  cap %3d  fanout %3d (%d without antenna diodes)" \
-            $label $corner $slew $cap [llength $fanout_pins] $signal]
+        dict set status $corner fanout $fanout
+        dict set status $corner fanout_diodes $fanout_diodes
+        dict set status $corner setup [sta::worst_slack -scene $corner -max]
+        dict set status $corner hold [sta::worst_slack -scene $corner -min]
     }
-    report_corner_slack $label
+
+    dict set status margin_pins [lsort -unique $margin_pins]
+    return $status
 }
 
-# Wire capacitance of a net in fF at a corner
-proc net_wire_cap {net corner} {
-    return [expr {1e15 * [$net wire_capacitance [sta::find_scene $corner] max]}]
+proc print_status {label status} {
+    foreach corner $::stage_corners {
+        dict with status $corner {
+            set counts [format "slew %3d (%3d within margin)  cap %3d (%3d)  fanout %3d (%3d with antenna diodes)" \
+                $slew $slew_near $cap $cap_near $fanout $fanout_diodes]
+            puts [format "ECO %-8s %-4s %s  setup %7.3f ns  hold %7.3f ns" $label $corner $counts $setup $hold]
+        }
+    }
 }
 
-# Driver, wire and diodes of each net whose loads break the slew limit
-proc report_slow_nets {corner} {
+# Whether a status leaves anything for the repair at the stage's margins
+proc needs_repair {status} {
+    foreach corner $::stage_corners {
+        dict with status $corner {
+            if {$slew_near > 0 || $cap_near > 0 || $fanout > 0 || $setup < $::setup_margin || \
+                $hold < $::hold_margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Ways in which a round left a status worse than before, and whether it bettered anything
+proc compare_status {before after} {
+    set worse {}
+    set better 0
+    foreach corner $::stage_corners {
+        foreach class {slew slew_near cap cap_near fanout} {
+            set old [dict get $before $corner $class]
+            set new [dict get $after $corner $class]
+            if {$new > $old} {
+                lappend worse "$corner $class $old -> $new"
+            } elseif {$new < $old} {
+                set better 1
+            }
+        }
+        foreach class {setup hold} margin [list $::setup_margin $::hold_margin] {
+            set old [dict get $before $corner $class]
+            set new [dict get $after $corner $class]
+            if {$old >= $margin && $new < $margin || $old < $margin && $new < $old} {
+                lappend worse [format "%s %s %.3f -> %.3f ns" $corner $class $old $new]
+            } elseif {$old < $margin && $new > $old} {
+                set better 1
+            }
+        }
+    }
+    return [list $worse $better]
+}
+
+# Driver, loads and wire of each net with a pin within the margins
+proc report_margin_nets {status} {
     set seen {}
-    foreach name [violators max_slew $corner] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            continue
-        }
-        set net [get_nets -of_objects $pin]
+    foreach name [dict get $status margin_pins] {
+        set net [named_net $name]
         set net_name [get_full_name $net]
-        if {[lsearch -exact $seen $net_name] >= 0} {
+        if {[dict exists $seen $net_name]} {
             continue
         }
-        lappend seen $net_name
-        set db_net [$::block findNet $net_name]
-        set driver ""
+        dict set seen $net_name 1
+        set driver port
         set diodes 0
         set loads 0
-        set xs {}
-        set ys {}
-        foreach iterm [$db_net getITerms] {
+        foreach iterm [[db_net $net] getITerms] {
             set inst [$iterm getInst]
             if {[is_diode $inst]} {
                 incr diodes
-                continue
-            }
-            set box [$iterm getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-            if {[$iterm isOutputSignal]} {
+            } elseif {[$iterm isOutputSignal]} {
                 set driver "[$inst getName] ([[$inst getMaster] getName])"
             } else {
                 incr loads
             }
         }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set wire_cap [net_wire_cap $net $corner]
-        puts [format "SLOW NET %s: driver %s, %d loads, %d antenna diodes, pins span %.0f um, wire %.1f fF" \
-            $net_name $driver $loads $diodes $span $wire_cap]
+        set wire [expr {1e15 * [$net wire_capacitance [sta::find_scene slow] max]}]
+        puts [format "ECO NET %s: driver %s, %d loads, %d antenna diodes, slow wire %.1f fF" \
+            $net_name $driver $loads $diodes $wire]
     }
 }
 
-# Placement and connections of every net, to find the nets whose pins changed or moved
+# Drivers without parasitics, and drivers whose parasitics miss a load, as {unannotated partial}
+proc annotation_gaps {} {
+    set file $::report_dir/eco_annotation.tmp
+    report_parasitic_annotation > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    file delete $file
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] || \
+        ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "report_parasitic_annotation gave no driver counts"
+    }
+    return [list $unannotated $partial]
+}
+
+# Pins of a net with their cells' names, masters, places and orientations
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [$::block getNets] {
-        if {[$net isSpecial]} {
-            continue
+        if {![$net isSpecial]} {
+            dict set signatures [$net getName] [net_signature $net]
         }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [$bterm getName]
-        }
-        dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
 }
@@ -191,109 +331,275 @@ proc instance_masters {} {
     return $masters
 }
 
-# Starting point
+# Nets that differ from a recorded set of signatures
+proc changed_nets {signatures} {
+    set changed {}
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# Hand the input on unchanged
+# A copy keeps the content exactly; its date is set to now so that make sees the stage done.
+proc hand_on_input {reason} {
+    set output $::stage_dir/$::eco_output
+    file copy -force $::eco_input $output
+    file mtime $output [clock seconds]
+    puts "ECO $reason: [file tail $::eco_output] is a copy of [file tail $::eco_input]"
+}
+
+proc remove_scratch_files {} {
+    foreach file [glob -nocomplain $::stage_dir/eco_round*.odb $::stage_dir/eco_*.spef] {
+        file delete $file
+    }
+}
+
+# Extract the routed layout and judge it
 extract_corners $eco_input routed
 read_built_constraints
-report_electrical before
-report_slow_nets slow
+set status_before [eco_status]
+print_status before $status_before
+report_margin_nets $status_before
 
-remove_fillers
-set masters_before [instance_masters]
-set signatures_before [net_signatures]
-progress "recorded [dict size $masters_before] cells and [dict size $signatures_before] nets"
-
-# Repair with the routed guides kept
-global_route -start_incremental
-
-# Antenna diodes count toward Liberty's fanout limit of 8 in OpenSTA, though sign-off leaves them aside, and
-# the SDC can't lift a Liberty limit: their drivers get buffers too.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-progress "repair_design done"
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-progress "repair_timing done"
-
-# Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} {
-        continue
-    }
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# Stop here when the extracted wires break nothing
+if {![needs_repair $status_before]} {
+    hand_on_input "nothing to repair at the stage's margins"
+    remove_scratch_files
+    exit 0
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-progress "legalized the changed cells beside [llength $locked] locked ones"
 
-# Take the wires off each net whose pins changed or moved
-set signatures_after [net_signatures]
-set rerouted 0
-dict for {name pins} $signatures_after {
-    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
-        continue
-    }
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-set added [expr {[llength [$block getInsts]] - [dict size $masters_before]}]
-puts "ECO $added cells more, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_global_route_congestion.rpt -verbose
-progress "incremental global route done"
+# Repair in rounds, each judged on its own extracted wires
+set status_accepted $status_before
+set accepted_odb $eco_input
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    lassign [annotation_gaps] unannotated_before partial_before
+    remove_fillers
+    set masters_before [instance_masters]
+    set signatures_before [net_signatures]
+    progress "round $round: recorded [dict size $masters_before] cells and [dict size $signatures_before] nets"
 
-# Route in detail, and repair antennas that the new wires break
-set route_options [list -output_drc $report_dir/eco_route_drc.rpt -output_maze $report_dir/eco_route_maze.log \
-    -verbose 1]
-detailed_route {*}$route_options
-progress "detailed route done"
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+    # Repair with the routed guides kept
+    # After read_spef the estimator has no parasitics source, and repair_design, unlike repair_timing on a
+    # routed block, sets none (EST-0027). The nets that it then creates have no parasitics and the nets that
+    # it splits keep their old extracted network, so both look ideal. With the placement source, the nets
+    # that a repair touches get estimates, and every other net keeps its extracted parasitics.
+    global_route -start_incremental
+    est::set_parasitics_src placement
+
+    # Keep repair_design off nets that break the fanout limit only through antenna diodes
+    # OpenSTA counts the diodes as loads while sign-off leaves them aside, and the SDC can't lift the Liberty
+    # limit. Buffering them strung long new nets across the die on the first trial.
+    set margin_nets [dict create]
+    foreach name [dict get $status_accepted margin_pins] {
+        dict set margin_nets [get_full_name [named_net $name]] 1
+    }
+    set diode_fanout [dict create]
+    foreach corner $stage_corners {
+        foreach record [fanout_checks $corner] {
+            lassign $record pin limit loads
+            set net [named_net $pin]
+            if {$loads <= $limit && ![dict exists $margin_nets [get_full_name $net]]} {
+                dict set diode_fanout [get_full_name $net] $net
+            }
+        }
+    }
+    set diode_fanout_nets [dict values $diode_fanout]
+    if {[llength $diode_fanout_nets] > 0} {
+        set_dont_touch $diode_fanout_nets
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    progress "round $round: repair_design done, [llength $diode_fanout_nets] nets with antenna-diode fanout kept"
+
+    # Buffer the drivers of unchanged nets that the extracted wires still show within the margins
+    set buffered 0
+    set changed [dict create]
+    foreach name [changed_nets $signatures_before] {
+        dict set changed $name 1
+    }
+    set driver_nets [dict create]
+    foreach corner $stage_corners {
+        foreach check {max_slew max_capacitance} margin [list $slew_margin $cap_margin] {
+            foreach record [margin_checks $check $corner $margin] {
+                lassign $record pin limit value slack
+                if {$slack >= $limit * $margin / 100.0} {
+                    continue
+                }
+                set net [named_net $pin]
+                set net_db [db_net $net]
+                if {[dict exists $changed [$net_db getName]] || [$net_db getSigType] ne "SIGNAL" || \
+                    [$net_db isDoNotTouch]} {
+                    continue
+                }
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {[llength $driver] == 1} {
+                    dict set driver_nets [get_full_name $net] [list $net $driver]
+                }
+            }
+        }
+    }
+    dict for {name entry} $driver_nets {
+        lassign $entry net driver
+        lassign [sta::pin_location $driver] x y
+        set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+        insert_buffer -net $net -buffer_cell $driver_buffer_cell -location $location \
+            -buffer_name eco_driver_buffer -net_name eco_driver_net
+        puts "ECO buffer beside [get_full_name $driver] on $name"
+        incr buffered
+    }
+    if {$buffered > 0} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    if {[llength $diode_fanout_nets] > 0} {
+        unset_dont_touch $diode_fanout_nets
+    }
+    progress "round $round: $buffered drivers buffered"
+
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    progress "round $round: repair_timing done"
+
+    # Give every changed net parasitics of its own before it is judged
+    # The resizer leaves a net without them where it has no source, and keeps the old extracted network on a
+    # net that only lost or gained a load through a port.
+    set changed_now [changed_nets $signatures_before]
+    lassign [annotation_gaps] unannotated partial
+    if {$unannotated > $unannotated_before || $partial > $partial_before} {
+        est::set_parasitics_src placement
+        foreach name $changed_now {
+            est::estimate_parasitic_net [sta_net [$block findNet $name]]
+        }
+        puts "ECO round $round: estimated $unannotated unannotated and $partial partially annotated drivers again"
+        lassign [annotation_gaps] unannotated partial
+    }
+    if {$unannotated > $unannotated_before || $partial > $partial_before} {
+        error "round $round: $unannotated drivers without parasitics and $partial partly without, against\
+            $unannotated_before and $partial_before before the repair"
+    }
+    report_corner_slack "round${round}_estimated"
+
+    # Stop when the repair changed nothing
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            incr added
+        } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set removed [expr {[dict size $masters_before] + $added - [llength [$block getInsts]]}]
+    set changed_count [llength $changed_now]
+    puts "ECO round $round: $added cells added, $resized resized, $removed removed, $changed_count nets changed"
+    if {$added == 0 && $resized == 0 && $removed == 0 && $changed_count == 0} {
+        puts "ECO round $round: the repair changed nothing"
+        break
+    }
+
+    # Legalize only the new and resized cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            continue
+        }
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    progress "round $round: legalized the changed cells beside [llength $locked] locked ones"
+
+    # Take the wires off each net whose pins changed or moved
+    set rerouted [changed_nets $signatures_before]
+    foreach name $rerouted {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO round $round: [llength $rerouted] nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/eco_global_route_congestion.rpt -verbose
+    progress "round $round: incremental global route done"
+
+    # Route in detail, and repair antennas that the new wires break
+    set route_options [list -output_drc $report_dir/eco_route_drc.rpt -output_maze $report_dir/eco_route_maze.log \
+        -verbose 1]
     detailed_route {*}$route_options
-    incr rounds
-    progress "antenna round $rounds done"
+    progress "round $round: detailed route done"
+    set antenna_rounds 0
+    while {[check_antennas] > 0 && $antenna_rounds < 3} {
+        repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+        detailed_route {*}$route_options
+        incr antenna_rounds
+        progress "round $round: antenna round $antenna_rounds done"
+    }
+
+    # Fill and connect the supplies
+    filler_placement $fill_cells
+    check_placement
+    global_connect
+
+    # Checks
+    set antenna_count [check_antennas -report_file $report_dir/eco_route_antennas.rpt]
+    set report [open $report_dir/eco_route_drc.rpt]
+    set drc_count [regexp -all {violation type} [read $report]]
+    close $report
+    set routed [design_is_routed]
+    puts "ROUTE round $round: drc violations $drc_count, antenna violations $antenna_count,\
+        all nets routed $routed"
+    if {$drc_count > 0 || !$routed} {
+        save_stage [file rootname $eco_output]_failed.odb
+        puts "ERROR: the ECO's detailed route ends with $drc_count violations, all nets routed $routed"
+        exit 1
+    }
+
+    # Judge the round on its own extracted wires
+    set round_odb eco_round$round.odb
+    save_stage $round_odb
+    extract_corners $stage_dir/$round_odb round$round
+    set status_round [eco_status]
+    print_status round$round $status_round
+    report_margin_nets $status_round
+    lassign [compare_status $status_accepted $status_round] worse better
+    if {[llength $worse] > 0} {
+        puts "ECO round $round rejected, worse in: [join $worse {, }]"
+        break
+    }
+    if {!$better} {
+        puts "ECO round $round rejected, it bettered nothing"
+        break
+    }
+    set status_accepted $status_round
+    set accepted_odb $stage_dir/$round_odb
+    if {![needs_repair $status_round]} {
+        break
+    }
 }
 
-# Fill and connect the supplies
-filler_placement $fill_cells
-check_placement
-global_connect
-
-# Checks
-set antenna_count [check_antennas -report_file $report_dir/eco_route_antennas.rpt]
-set report [open $report_dir/eco_route_drc.rpt]
-set drc_count [regexp -all {violation type} [read $report]]
-close $report
-set routed [design_is_routed]
-puts "ROUTE drc violations $drc_count, antenna violations $antenna_count, all nets routed $routed"
-
-if {$drc_count > 0 || !$routed} {
-    save_stage [file rootname $eco_output]_failed.odb
-    set checked $stage_dir/[file rootname $eco_output]_failed.odb
+# Hand on the last accepted round
+if {$accepted_odb eq $eco_input} {
+    hand_on_input "no round bettered the routed layout"
 } else {
-    save_stage $eco_output
-    set checked $stage_dir/$eco_output
+    file copy -force $accepted_odb $stage_dir/$eco_output
+    file mtime $stage_dir/$eco_output [clock seconds]
+    puts "ECO [file tail $eco_output] is [file tail $accepted_odb]"
 }
-
-# Time the changed layout on fresh extraction
-extract_corners $checked changed
-report_electrical after
-report_slow_nets slow
-
-if {$drc_count > 0 || !$routed} {
-    puts "ERROR: the ECO's detailed route ends with $drc_count violations, all nets routed $routed"
-    exit 1
+remove_scratch_files
+print_status before $status_before
+print_status after $status_accepted
+if {[needs_repair $status_accepted]} {
+    puts "ECO WARNING: violations at the stage's margins remain"
 }
+progress "done"
