@@ -35,6 +35,7 @@ gds: $(STAGE_DIR)/10_final.gds
 
 # Content stamps of the back-end stages (stamp_rule comes from flow.mk)
 $(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
+$(eval $(call stamp_rule,global_route,$(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS)))
 $(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS)))
 $(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
 $(eval $(call stamp_rule,finish,$(FLOW_DIR)/finish.tcl $(BACKEND_SETUP),))
@@ -44,8 +45,12 @@ $(eval $(call stamp_rule,gds,$(FLOW_DIR)/stream_gds.py,))
 $(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(STAMP_DIR)/cts.sha
 	$(call run_backend,cts,,$(FLOW_DIR)/cts.tcl)
 
-# Global and detailed routing
-$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/7_cts.odb $(STAMP_DIR)/route.sha
+# Global routing and repair
+$(STAGE_DIR)/8_global_repair.odb: $(STAGE_DIR)/7_cts.odb $(STAMP_DIR)/global_route.sha
+	$(call run_backend,global_route,,$(FLOW_DIR)/global_route.tcl)
+
+# Routing, from a fresh session
+$(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_global_repair.odb $(STAMP_DIR)/route.sha
 	$(call run_backend,route,,$(FLOW_DIR)/route.tcl)
 
 # Repair of the misses that the extracted wires show, on the routed layout
