@@ -190,6 +190,30 @@ foreach inst $gates {
 }
 progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $gated_depth stages"
 
+# Delay the clock of the stage-one butterfly registers
+# Their data comes from the input FIFO's read multiplexer through about 45 gates, which missed setup by up
+# to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Two
+# buffers between each copy of their clock gate and its branch move their edge about 0.3 ns later, and the
+# repairs below see the skewed tree.
+set skewed_gates {u_front.u_stage_one.u_gate_butterfly.u_gate*}
+set skew_stages 2
+set skewed 0
+foreach inst $gates {
+    if {![string match $skewed_gates [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [[$inst findITerm GCLK] getAvgXY] found x y
+    for {set stage 0} {$stage < $skew_stages} {incr stage} {
+        set net [insert_clock_driver [$inst getName]_skew_$stage $delay_master $x $y $net [net_loads $net]]
+    }
+    incr skewed
+}
+if {$skewed == 0} {
+    error "no clock gate matches $skewed_gates"
+}
+progress "$skewed clock gates delayed by $skew_stages buffers"
+
 # Build the tree from the trunk to the clock gates
 set tree_nets {}
 set gate_loads [located_loads $trunk_end]
