@@ -17,6 +17,11 @@ set setup_margin 0.03
 set hold_margin 0.03
 
 # Rounds
+# A round repairs slew, capacitance, fanout and hold while any of them is left, and setup only once they are
+# clean: on the layout with the channel blockages a round that repaired all at once cleared hold and slew
+# but lost 0.25 ns of setup on extraction, and was rejected whole. A change of 5 ps or less in setup or hold
+# counts as neither worse nor better, since rerouting moves unrelated nets by that much.
+set slack_tolerance 0.005
 # Each round is judged on a fresh extraction of its own wires, and costs a detailed route.
 set max_rounds 3
 
@@ -228,6 +233,18 @@ proc needs_repair {status} {
     return 0
 }
 
+# Whether a status leaves slew, capacitance, fanout or hold for the repair at the stage's margins
+proc needs_design_or_hold {status} {
+    foreach corner $::stage_corners {
+        dict with status $corner {
+            if {$slew_near > 0 || $cap_near > 0 || $fanout > 0 || $hold < $::hold_margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # Ways in which a round left a status worse than before, and whether it bettered anything
 proc compare_status {before after} {
     set worse {}
@@ -245,9 +262,9 @@ proc compare_status {before after} {
         foreach class {setup hold} margin [list $::setup_margin $::hold_margin] {
             set old [dict get $before $corner $class]
             set new [dict get $after $corner $class]
-            if {$old >= $margin && $new < $margin || $old < $margin && $new < $old} {
+            if {$new < $margin && $new < $old - $::slack_tolerance} {
                 lappend worse [format "%s %s %.3f -> %.3f ns" $corner $class $old $new]
-            } elseif {$old < $margin && $new > $old} {
+            } elseif {$old < $margin && $new > $old + $::slack_tolerance} {
                 set better 1
             }
         }
@@ -376,6 +393,8 @@ set status_accepted $status_before
 set accepted_odb $eco_input
 for {set round 1} {$round <= $max_rounds} {incr round} {
     lassign [annotation_gaps] unannotated_before partial_before
+    set fix_setup [expr {![needs_design_or_hold $status_accepted]}]
+    progress "round $round: [expr {$fix_setup ? {setup} : {slew, capacitance, fanout and hold}}]"
     remove_fillers
     set masters_before [instance_masters]
     set signatures_before [net_signatures]
@@ -457,7 +476,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     progress "round $round: $buffered drivers buffered"
 
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    if {$fix_setup} {
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+    }
     repair_timing -hold -hold_margin $hold_margin -verbose
     progress "round $round: repair_timing done"
 
