@@ -8,6 +8,8 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/iliamna_pc.toml
 SIGNOFF_OUT := build/signoff
+# --record renews runs/signoff.csv from a full run, --release applies the release bars
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 .PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run picture clean
@@ -60,7 +62,7 @@ signoff: finish views
 	exit $$status
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/flow build/signoff build/checks
