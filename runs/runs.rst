@@ -72,3 +72,19 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - n/a
+   * - Channel blockage (stopped by a crash at global route)
+     - global route
+     - -0.718
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Split routing sessions
+     - ECO (rejected round)
+     - -0.337
+     - n/a
+     - -0.030
+     - 0
+     - 0
+     - n/a
