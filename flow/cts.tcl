@@ -192,11 +192,11 @@ progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $ga
 
 # Delay the clock of the stage-one butterfly registers
 # Their data comes from the input FIFO's read multiplexer through about 45 gates, which missed setup by up
-# to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Two
-# buffers between each copy of their clock gate and its branch move their edge about 0.3 ns later, and the
-# repairs below see the skewed tree.
+# to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Four
+# buffers between each copy of their clock gate and its branch move their edge about 0.28 ns later (two
+# gave 0.14 ns), and the repairs below see the skewed tree.
 set skewed_gates {u_front.u_stage_one.u_gate_butterfly.u_gate*}
-set skew_stages 2
+set skew_stages 4
 set skewed 0
 foreach inst $gates {
     if {![string match $skewed_gates [$inst getName]]} {
@@ -310,11 +310,25 @@ proc register_arrival {} {
 set sram_clock_advance 0.10
 set register_mean [register_arrival]
 set pad_delay 0.12
+
+# Clock the input FIFO's read-select registers one buffer earlier
+# They launch the stage-one butterfly paths, the deepest in the block, whose capture edge is delayed above.
+set advanced_registers {u_input_fifo.read_select*}
+set register_advance 0.12
+proc group_advance {group} {
+    foreach load $group {
+        if {[string match $::advanced_registers [[[lindex $load 0] getInst] getName]]} {
+            return $::register_advance
+        }
+    }
+    return 0.0
+}
+
 foreach round {1 2 3} {
     set padded 0
     foreach entry $group_drivers {
         lassign $entry kind name x y group
-        set target [expr {$register_mean - ($kind eq "macro" ? $sram_clock_advance : 0.0)}]
+        set target [expr {$register_mean - ($kind eq "macro" ? $sram_clock_advance : [group_advance $group])}]
         set arrival [group_arrival $group]
         set count [expr {int(floor(($target - $arrival) / $pad_delay + ($round == 3 ? 0.5 : 0.0)))}]
         for {set pad 0} {$pad < $count} {incr pad} {
