@@ -476,10 +476,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     progress "round $round: $buffered drivers buffered"
 
+    # Repair setup by sizing and pin swaps only
+    # Rebuffering on the routed layout stopped the stage in a second round (RSZ-0074, no tree from the global
+    # routes of a net that the first round had routed again). An error that stops a repair is printed and the
+    # round goes on to be routed and judged like any other.
     if {$fix_setup} {
-        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+        if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering \
+            -verbose} message]} {
+            puts "ECO round $round: setup repair stopped: $message"
+        }
     }
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -verbose} message]} {
+        puts "ECO round $round: hold repair stopped: $message"
+    }
     progress "round $round: repair_timing done"
 
     # Give every changed net parasitics of its own before it is judged
