@@ -476,13 +476,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     progress "round $round: $buffered drivers buffered"
 
-    # Repair setup by sizing and pin swaps only
+    # Repair setup by sizing and cloning only
     # Rebuffering on the routed layout stopped the stage in a second round (RSZ-0074, no tree from the global
-    # routes of a net that the first round had routed again). An error that stops a repair is printed and the
-    # round goes on to be routed and judged like any other.
+    # routes of a net that the first round had routed again), and a pin swap leaves the swapped nets with an
+    # extracted network whose pins no longer match, which no estimate replaces. An error that stops a repair
+    # is printed and the round goes on to be routed and judged like any other.
     if {$fix_setup} {
         if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering \
-            -verbose} message]} {
+            -skip_pin_swap -verbose} message]} {
             puts "ECO round $round: setup repair stopped: $message"
         }
     }
@@ -505,8 +506,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         lassign [annotation_gaps] unannotated partial
     }
     if {$unannotated > $unannotated_before || $partial > $partial_before} {
-        error "round $round: $unannotated drivers without parasitics and $partial partly without, against\
-            $unannotated_before and $partial_before before the repair"
+        puts "ECO round $round rejected: $unannotated drivers without parasitics and $partial partly without,\
+            against $unannotated_before and $partial_before before the repair"
+        break
     }
     report_corner_slack "round${round}_estimated"
 
