@@ -49,13 +49,24 @@ proc um {value} {
 
 # Read the flow's settings
 set flow_settings {}
+set make_variables {}
 set handle [open $root/flow/flow.mk]
 foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([A-Z_]+) \??:?= *([^ ]+)$} $line -> name value]} {
+        dict set make_variables $name $value
+    }
     foreach {match name value} [regexp -all -inline {([A-Z_]+)=("[^"]*"|[^ \\]+)} $line] {
         dict set flow_settings $name [string trim $value \"]
     }
 }
 close $handle
+
+# Resolve settings given as a make variable, such as SRAM_HALO=$(SRAM_HALO)
+dict for {name value} $flow_settings {
+    if {[regexp {^\$\(([A-Z_]+)\)$} $value -> variable] && [dict exists $make_variables $variable]} {
+        dict set flow_settings $name [dict get $make_variables $variable]
+    }
+}
 foreach name {CORE_UTILIZATION SRAM_HALO SRAM_CHANNEL SRAM_CORRIDOR} {
     if {![dict exists $flow_settings $name]} {
         fail "flow/flow.mk sets $name"
