@@ -73,3 +73,16 @@ registers = [
     "u_stage_two.u_multiplier_1.product_keep",
 ]
 reason = "synthesis merges each of these into a register that always holds the same value (a sign copy of the carry-save sum, a shifted twiddle term, the held sign of the first term) or removes it as constant; equivalence of the synthesized and final netlists passes, and what they feed rests on the random runs"
+
+# Hand-off views held equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/iliamna_pc.lef"
+built = "build/views/iliamna_pc.lef"
+
+[[rebuilt]]
+committed = "views/iliamna_pc_slow.lib"
+built = "build/views/iliamna_pc_slow.lib"
+
+[[rebuilt]]
+committed = "views/iliamna_pc_fast.lib"
+built = "build/views/iliamna_pc_fast.lib"
