@@ -5,9 +5,9 @@ Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
 The ports, stream formats and handshakes are given in the interface description, and the function and the physical plan in the specification.
 
-The block is not signed off.
+Release 1.0 passes sign-off, and one own check is missed: the clock skew over every sink (see `Known limits`_).
 Every figure in these notes names the run that measured it.
-The latest is run *Full run from a clean checkout*, which ended in SIGNOFF OPEN with two items open (see `Known limits`_).
+The latest is run *Closing run from a clean checkout*, made from a clean checkout of commit 5206043.
 
 
 Placement and orientation
@@ -60,7 +60,7 @@ The regions below are fixed by the floorplan, and the LEF abstract gives the exa
 The middle band lies between the inner SRAM strips of the north and south pairs, and the stream pins face the logic that uses them.
 Within these regions the pins move from run to run.
 
-.. list-table:: Pin positions on the layout of run *Full run from a clean checkout* (pin centres)
+.. list-table:: Pin positions on the layout of run *Closing run from a clean checkout* (pin centres)
    :header-rows: 1
 
    * - Pins
@@ -100,35 +100,38 @@ Use the figures of the models that you receive, and the table below for planning
      - Fast
      - Source
    * - mean arrival at the registers (insertion delay to balance)
-     - 1.990 ns
-     - 1.295 ns
-     - 0.895 ns
-     - run *Full run from a clean checkout*, sign-off ``clocks``
+     - 2.037 ns
+     - 1.331 ns
+     - 0.923 ns
+     - run *Closing run from a clean checkout*, sign-off ``clocks``
    * - largest insertion delay over every sink (limit 2.7 ns)
-     - 2.356 ns
+     - 2.621 ns
      - not measured
      - not measured
-     - run *Full run from a clean checkout*, ``make clock-report``
+     - run *Closing run from a clean checkout*, ``make clock-report``
    * - insertion delay at the SRAM clock pins
-     - 2.034 to 2.192 ns
+     - 2.067 to 2.185 ns
      - not measured
      - not measured
-     - run *Full run from a clean checkout*, ``make clock-report``
+     - run *Closing run from a clean checkout*, ``make clock-report``
    * - skew over every sink, SRAM pins included (limit 0.6 ns)
-     - 0.410 ns
+     - 0.640 ns (missed)
      - not measured
      - not measured
-     - run *Full run from a clean checkout*, ``make clock-report``
+     - run *Closing run from a clean checkout*, ``make clock-report``
    * - skew at the port registers
-     - 0.251 ns
+     - 0.143 ns
+     - 0.088 ns
+     - 0.058 ns
+     - run *Closing run from a clean checkout*, sign-off ``clocks`` (port_skew)
+   * - largest clock-pin slew (limit 150 ps)
      -
+     - 148 ps
      -
-     - run *Full run from a clean checkout*, sign-off ``clocks`` (port_skew_ns)
-   * - clock-pin slew (limit 150 ps)
-     -
-     - 81 ps
-     -
-     - run *Full run from a clean checkout*, sign-off ``clocks``
+     - run *Closing run from a clean checkout*, sign-off ``clocks``
+
+The stage-one butterfly registers are clocked about 0.28 ns after the others on purpose, as useful skew for the path that feeds them from the input FIFO, and they are the latest sinks.
+None of them is a port register, so the port budgets do not see it.
 
 The insertion delay and skew limits of the specification are held at the slow corner, where the tree is slowest.
 
@@ -230,7 +233,7 @@ With scan_en high every clock gate is open, and both enables of every SRAM are h
 The SRAMs and the two flip-flops of the reset synchronizer are not in the chains.
 Only scan shift is a timed mode, and capture is not timed as a mode of its own.
 
-.. list-table:: Scan chains on the layout of run *Full run from a clean checkout*
+.. list-table:: Scan chains on the layout of run *Closing run from a clean checkout*
    :header-rows: 1
 
    * - Item
@@ -271,11 +274,11 @@ The block is checked from its TopMetal1 pins down to the cells.
    * - Share
      - Drop per rail
      - Source
-   * - block, TopMetal1 pins to the cells, at the workload's power (160.9 mW)
-     - 0.08% (0.91 mV)
-     - run *Full run from a clean checkout*, sign-off ``ir`` and ``power``
+   * - block, TopMetal1 pins to the cells, at the workload's power (162.2 mW)
+     - 0.072% (0.86 mV)
+     - run *Closing run from a clean checkout*, sign-off ``ir`` and ``power``
    * - left for the chip, pads to the block's TopMetal1 pins
-     - 2.92% (35.1 mV)
+     - 2.93% (35.1 mV)
      - 3% less the block's drop, of the 1.2 V supply
 
 Budget the chip's grid over the block within the second row.
@@ -342,8 +345,8 @@ The slow file carries 12% more capacitance and the fast file 12% less, which is 
    * - sign-off ``parasitics``
      - every loaded net of the layout annotated at each corner
 
-Run *Full run from a clean checkout* passed drc, lvs, equiv, gatesim and parasitics.
-It was made before the views were committed and before ``make check-views`` existed, so neither that check nor ``rebuilt`` has a recorded result yet.
+Run *Closing run from a clean checkout* passed drc, lvs, equiv, gatesim and parasitics, and the release sign-off passed ``rebuilt`` on the views that it built.
+``make check-views`` on its views passed: the abstract has every pin on its edge and layer, and each model's 27 port slacks lie within 0.9 ps of flat timing.
 
 
 Measured behaviour
@@ -362,23 +365,23 @@ The specification asks for three figures beside the sign-off checks.
    * - processing latency, stalls excluded
      - constant, at most 28 cycles
      - 22 cycles, spread 0 over every testbench run
-     - run *Full run from a clean checkout*, testbench (bench_latency_cycles, latency_spread)
+     - run *Closing run from a clean checkout*, testbench (bench_latency_cycles, latency_spread)
    * - stall response
      - every pipeline register and all eight SRAM enables frozen in the cycle after a waiting beat meets m_axis_tready low
      - 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist
-     - run *Full run from a clean checkout*, ``make check-stall``
+     - run *Closing run from a clean checkout*, ``make check-stall``
    * - standard-cell power at full load, slow corner
      -
-     - 99.8 mW
-     - run *Full run from a clean checkout*, ``make check-power``
+     - 101.4 mW
+     - run *Closing run from a clean checkout*, ``make check-power``
    * - standard-cell power while stalled, slow corner
      - at most 15% of full load
-     - 6.15 mW, 6.2% of full load
-     - run *Full run from a clean checkout*, ``make check-power``
+     - 5.77 mW, 5.7% of full load
+     - run *Closing run from a clean checkout*, ``make check-power``
    * - standard-cell power while stalled, typical corner
      - at most 15% of full load
-     - 6.1% of full load
-     - run *Full run from a clean checkout*, ``make check-power``
+     - 5.6% of full load
+     - run *Closing run from a clean checkout*, ``make check-power``
 
 The latency counts from the input handshake to the first beat of the vector, for a sample whose slot starts in the cycle after its handshake.
 Range-gate alignment can use it as a constant offset.
@@ -405,9 +408,9 @@ Both flags stay set until reset, so watch them at the top.
 Known limits
 ------------
 
-* The block is not signed off. Run *Full run from a clean checkout* leaves two items open: setup at the slow corner misses by 0.006 ns on one SRAM read-data path, and four SRAM read-data pins drive more than their 64 fF limit (worst 83.7 fF).
+* The skew over every clock sink is 0.640 ns, over the specification's 0.6 ns, because the stage-one butterfly registers are clocked about 0.28 ns late as useful skew. Insertion delay, the skew at the port registers and every sign-off check are met.
 * The block is built with four lanes. The two-lane option (LANES = 2) can be synthesized, but the top-level testbench does not run it, and no views or sign-off exist for it.
 * The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
 * Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
-* DRC runs the kit's main rules. The kit's extra rules are left out at this size, as in a release of the kit, so run them at the top if your flow needs them.
+* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS, and the closing run's record gives their outcome.
 * The IR drop is static, at the power of the sustained run.

@@ -88,3 +88,11 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - n/a
+   * - Closing run from a clean checkout
+     - sign-off
+     - +0.040
+     - 0.000
+     - +0.041
+     - 0
+     - 0
+     - 1,097,808

@@ -9,61 +9,67 @@ one flat IHP SG13G2 macro at 133.3 MHz with eight two-port 256x32 SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of the run "Full run from a clean checkout" (in `runs/`):
-the delay-line SRAM pairs on the west, the corner-turn pairs on the east, the logic in
-the middle band and the centre columns, and the TopMetal1 supply straps running north to
-south. `make picture` draws it from the final GDS.
+The routed layout of the run "Closing run from a clean checkout" (in `runs/`, commit
+`5206043`): the delay-line SRAM pairs on the west, the corner-turn pairs on the east, the
+logic in the middle band and the centre columns, the pin channels between each pair kept
+for the read-capture registers and the memories' interface cells, and the TopMetal1
+supply straps running north to south. `make picture` draws it from the final GDS.
 
 ## Status
 
-**Not signed off.** The latest full run from a clean checkout (run "Full run from a
-clean checkout" in `runs/`) ends in SIGNOFF OPEN: 26 sign-off checks pass, including
-DRC, LVS, routing, antennas, IR drop, gate-level simulation, equivalence against the
-synthesized netlist and the RTL, and every own check passes (`make own-checks`). Two
-items stay open in `signoff/pending`:
+**Release 1.0 (commit `d3b7b3e`). Sign-off passes; one own check is missed, so the block
+is not fully closed.** One `make signoff` in a clean checkout of commit `5206043` built
+every stage from synthesis and ran the full sign-off and the own checks. All 26 sign-off
+checks that apply passed there, except that two rows of `signoff/pending` were left
+whose items no longer failed. The rows were removed, and `signoff run --release` on the
+same build at commit `d3b7b3e`, whose flow inputs are unchanged, passed with nothing
+open (run record "Closing run from a clean checkout").
 
-- setup at the slow corner misses by 0.006 ns on one endpoint, an SRAM read-data pin to
-  its capture register;
-- four SRAM read-data pins drive more than their 64 fF limit (worst 83.7 fF).
+Open:
 
-Both come from read-capture registers placed away from their SRAM pins; the fix is a
-placement step that keeps them in the pin channel. The RTL is frozen at commit
-`ac01bb4` ("Split the wide select nets that set the placed critical paths"); the die is
-2127.00 x 1418.00 um and the core 2106.72 x 1394.82 um, fixed from that synthesis.
+- The own clock report measures a skew of 0.640 ns over every clock sink, against the
+  specification's 0.6 ns. The stage-one butterfly registers are clocked about 0.28 ns
+  late on purpose (useful skew for the deepest path in the block, fed from the input
+  FIFO), and they are the latest sinks. Insertion delay (2.621 ns) and the skew at the
+  port registers (0.143 ns) are met.
+
+The RTL is frozen at commit `ac01bb4`; the die is 2127.00 x 1418.00 um and the core
+2106.72 x 1394.82 um, fixed from that synthesis.
 
 ## Targets and results
 
-Figures come from the run "Full run from a clean checkout" (in `runs/`) unless the row
-names another run. Slack is with extracted parasitics, 5% derates and
-the specification's uncertainty.
+Figures come from the run "Closing run from a clean checkout" (flow and sign-off from a
+clean checkout of commit `5206043`, release sign-off at `d3b7b3e` on the same build)
+unless the row names another run. Slack is with extracted parasitics, 5% derates and the
+specification's uncertainty.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup at slow, hold at slow and fast | setup -0.006 ns (slow, func), hold +0.022 ns (fast) | sign-off `slack` (open) |
-| Scan shift mode | 40 ns | setup +16.77 ns, hold +0.022 ns | sign-off `slack` |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.040 ns (slow, func), hold +0.041 ns (fast), +0.061 ns (slow) | sign-off `slack` |
+| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.056 ns | sign-off `slack` |
 | Throughput | 33.3 MSa/s | 33.333 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | testbench `bench_latency_cycles` |
-| Bit-exact against the model | every beat | 11 runs pass, RTL and gate level | sign-off `bench`, `gatesim` |
-| Port budgets | 3.0 ns west, 3.75 ns east | met | sign-off `sdc`, `slack` |
-| Clock insertion delay | at most 2.7 ns | 2.356 ns, SRAM pins 2.034 to 2.192 ns | own `clock-report` |
-| Clock skew | at most 0.6 ns | 0.410 ns | own `clock-report` |
+| Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
+| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.143 ns | sign-off `sdc`, `slack`, `clocks` |
+| Clock insertion delay | at most 2.7 ns | 2.621 ns, SRAM pins 2.067 to 2.185 ns | own `clock-report` |
+| Clock skew | at most 0.6 ns, SRAM pins included | **0.640 ns (missed)** | own `clock-report` |
 | Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | own `check-stall` |
-| Stalled power | at most 15% of full load | 6.2% at slow, 6.1% at typical (final netlist with parasitics) | own `check-power` |
+| Stalled power | at most 15% of full load | 5.7% at slow, 5.6% at typical (final netlist with parasitics) | own `check-power` |
 | Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.08% (0.91 mV) | sign-off `ir` |
-| Slew, capacitance, fanout | Liberty and SDC limits | 4 SRAM read-data pins over 64 fF | sign-off `electrical` (open) |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | sign-off `drc`, `lvs` |
-| Scan | eight chains, full scan | 7,537 flip-flops in 8 chains shift correctly on the final netlist | own `check-scan` |
-| Cell count | about 54,000, corrected from the plan's 31,000 (ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
+| Static IR drop | at most 3% per rail | 0.072% (0.86 mV) at 162.2 mW | sign-off `ir`, `power` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.4 fF (limit 64 fF) | sign-off `electrical` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules: see the closing run's record | sign-off `drc`, `lvs` |
+| Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | own `check-scan` |
+| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | sign-off `rebuilt`, own `check-views` |
+| Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
 
 Trial synthesis gave 54,097 logic cells at four lanes and 42,434 at two (run "Trial
 synthesis and the lane count"), both well above the plan's estimate of 31,000. Two lanes
 would halve the throughput to 16.7 MSa/s, below the specification's 33.3 MSa/s, and the
 eight SRAMs to four. Four lanes therefore stand, and the planned size is corrected to
-about 54,000 cells. The netlist at RTL freeze has 54,048 (run "Full run from a clean
-checkout").
+about 54,000 cells. The netlist at RTL freeze has 54,048.
 
 ## Building
 
@@ -89,9 +95,20 @@ Other targets:
 | `make cases` | regenerate the testbench vectors in `tests/cases/` from the model |
 | `make bench` | lock, design and testbench checks |
 | `make placed` | synthesis, floorplan, power grid, placement, repair |
-| `make finish` | clock tree, routing, GDS and the hand-off views |
-| `make signoff` | everything from a clean checkout, the full sign-off and the own checks |
+| `make finish` | clock tree, global route and its repair, routing, the ECO on the routed layout, final database and GDS |
+| `make views` | every hand-off view of the final layout, in `build/views/` |
+| `make check-views` | the LEF abstract, and each Liberty model's port slacks against flat timing (within 10 ps) |
+| `make signoff` | everything from a clean checkout, the full sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the project's own checks on the final views |
+| `make sram-report` | read paths, read-data pin loads and write-pin hold of the SRAMs at placement or global route |
+
+The flow stages and their databases under `build/flow/lanes4/` are: floorplan (`2_`),
+power grid (`3_`), global placement with the read-capture registers held beside their
+SRAM pins and the channel middles blocked (`4_`), repair (`5_`), detailed placement
+(`6_`), clock tree (`7_`), global route and its repair (`8_global_repair`), routing
+(`9_route`), the ECO on the routed layout (`9_eco`) and the final database (`10_final`).
+Each stage is redone when the content of its scripts or settings changes, and the thread
+count is pinned at eight, so a run repeats exactly.
 
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -111,5 +128,6 @@ run it, and no views or sign-off exist for it.
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, integration notes |
-| `runs/` | run table and run records |
+| `doc/` | specification, interface, design review, verification, integration notes, release note |
+| `runs/` | run table, run records and the recorded sign-off figures |
+| `views/` | the committed LEF abstract and Liberty models (generated, see their headers) |
