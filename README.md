@@ -19,11 +19,13 @@ supply straps running north to south. `make picture` draws it from the final GDS
 
 **Release 1.0 (commit `d3b7b3e`). Sign-off passes; one own check is missed, so the block
 is not fully closed.** One `make signoff` in a clean checkout of commit `5206043` built
-every stage from synthesis and ran the full sign-off and the own checks. All 26 sign-off
-checks that apply passed there, except that two rows of `signoff/pending` were left
-whose items no longer failed. The rows were removed, and `signoff run --release` on the
-same build at commit `d3b7b3e`, whose flow inputs are unchanged, passed with nothing
-open (run record "Closing run from a clean checkout").
+every stage from synthesis and ran the full sign-off and the own checks. There, 26
+sign-off checks passed, and slack and electrical failed only on two rows of
+`signoff/pending` whose items no longer failed. The rows were removed, and
+`signoff run --release` on the same build at commit `d3b7b3e`, whose flow inputs are
+unchanged, passed with nothing open: SIGNOFF PASS, 31 checks (run record "Closing run
+from a clean checkout"). The own floorplan check stopped there on a fault of its own
+script, fixed at commit `cda8338`, and then passed on the same placed database.
 
 Open:
 
