@@ -412,5 +412,5 @@ Known limits
 * The block is built with four lanes. The two-lane option (LANES = 2) can be synthesized, but the top-level testbench does not run it, and no views or sign-off exist for it.
 * The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
 * Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
-* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS, and the closing run's record gives their outcome.
+* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS and found no marker (run *Closing run from a clean checkout*).
 * The IR drop is static, at the power of the sustained run.

@@ -67,6 +67,9 @@ Closed
    * - scan
      - eight chains, full scan
      - 7,537 flip-flops shift through all eight chains of the final netlist
+   * - extra DRC rules
+     - no marker
+     - run once on the release GDS, 0 markers
    * - hand-off views
      - true to the layout
      - abstract checked, models within 0.9 ps of flat timing, committed views equal to the rebuilt ones
@@ -85,9 +88,6 @@ Open
    * - clock skew over every sink
      - at most 0.6 ns, SRAM pins included
      - 0.640 ns. The stage-one butterfly registers are clocked about 0.28 ns late on purpose, as useful skew for the deepest path of the block, and they are the latest sinks (2.621 ns against 1.980 ns at the earliest).
-   * - extra DRC rules
-     - no marker
-     - run once on the release GDS; the closing run's record gives the outcome
 
 
 What changed since the first full run

@@ -120,3 +120,17 @@ The clock report misses its skew limit: the butterfly registers' useful skew put
 latest sink at 2.621 ns and the earliest register stays at 1.980 ns. A smaller skew
 (three delay stages) would need another run of about two hours and was not tried; the
 butterfly paths and the paths they launch then have about 0.07 ns less between them.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules were run once on the release GDS, with a copy of the
+configuration that sets ``extra_rules = true`` (not committed) and ``--only drc``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2072 s
+    pass deck ran 862 KLayout rules; markers in build/signoff/extra_drc/drc
+
+The main rules alone are 590. No marker was found. The SRAMs are black boxes to both
+runs, and density was not checked.

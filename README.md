@@ -61,7 +61,7 @@ specification's uncertainty.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
 | Static IR drop | at most 3% per rail | 0.072% (0.86 mV) at 162.2 mW | sign-off `ir`, `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.4 fF (limit 64 fF) | sign-off `electrical` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules: see the closing run's record | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | own `check-scan` |
 | Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
