@@ -192,11 +192,14 @@ progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $ga
 
 # Delay the clock of the stage-one butterfly registers
 # Their data comes from the input FIFO's read multiplexer through about 45 gates, which missed setup by up
-# to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Four
-# buffers between each copy of their clock gate and its branch move their edge about 0.28 ns later (two
-# gave 0.14 ns), and the repairs below see the skewed tree.
+# to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Each
+# buffer between a copy of their clock gate and its branch moves their edge 0.12 to 0.15 ns later on the
+# extracted layout at the slow corner (about 0.07 ns with placement estimates). Four made these registers
+# the latest sinks, 0.64 ns after the earliest, over the block's skew limit of 0.6 ns; three stay within it,
+# and the read-select registers that launch these paths are clocked one buffer earlier instead (below).
+# The repairs below see the skewed tree.
 set skewed_gates {u_front.u_stage_one.u_gate_butterfly.u_gate*}
-set skew_stages 4
+set skew_stages 3
 set skewed 0
 foreach inst $gates {
     if {![string match $skewed_gates [$inst getName]]} {
@@ -311,10 +314,11 @@ set sram_clock_advance 0.10
 set register_mean [register_arrival]
 set pad_delay 0.12
 
-# Clock the input FIFO's read-select registers one buffer earlier
+# Clock the input FIFO's read-select registers two buffers earlier
 # They launch the stage-one butterfly paths, the deepest in the block, whose capture edge is delayed above.
+# Their own data inputs kept more than 1.3 ns of setup slack, and they stay later than the earliest sinks.
 set advanced_registers {u_input_fifo.read_select*}
-set register_advance 0.12
+set register_advance 0.24
 proc group_advance {group} {
     foreach load $group {
         if {[string match $::advanced_registers [[[lindex $load 0] getInst] getName]]} {

@@ -30,6 +30,15 @@ set max_rounds 3
 # ones on long nets, so it leaves such nets as they are. A strong buffer beside the driver takes the wire.
 set driver_buffer_cell sg13g2_buf_8
 
+# Buffer beside a weak driver of a long wire on a path that misses setup
+# The setup repair on the routed layout sizes only (see below), and a cell with one drive strength, such as
+# sg13g2_o21ai_1, then keeps its wire: one drove 32 fF of extracted wire with a 0.63 ns transition on the
+# stage-one butterfly paths and left them 0.08 ns short. A driver on such a path whose transition at the slow
+# corner exceeds the first figure and whose extracted wire exceeds the second gets the strong buffer beside it.
+set setup_buffer_slew 0.3
+set setup_buffer_wire 20e-15
+set setup_buffer_paths 50
+
 # Extraction
 # The rules are nominal; the slow corner takes 12% more capacitance and the fast corner 12% less, as in the
 # final stage. Extraction reorders the wires of the database it reads, which the detailed router then refuses
@@ -301,6 +310,37 @@ proc report_margin_nets {status} {
     }
 }
 
+# Weak drivers of long wires on the paths that miss the setup margin at the slow corner, as name -> {net driver}
+proc setup_driver_nets {} {
+    set scene [sta::find_scene slow]
+    set found [dict create]
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count $::setup_buffer_paths \
+        -endpoint_path_count 1 -slack_max $::setup_margin]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {![$pin is_driver] || [$pin is_top_level_port]} {
+                continue
+            }
+            set vertex [lindex [$pin vertices] 0]
+            set slew [expr {max([sta::time_sta_ui [$vertex slew rise max]], \
+                [sta::time_sta_ui [$vertex slew fall max]])}]
+            set net [$pin net]
+            if {$slew <= $::setup_buffer_slew || [$net wire_capacitance $scene max] <= $::setup_buffer_wire} {
+                continue
+            }
+            set net_db [db_net $net]
+            if {[$net_db getSigType] ne "SIGNAL" || [$net_db isDoNotTouch]} {
+                continue
+            }
+            dict set found [get_full_name $net] [list $net $pin]
+            puts [format "ECO SETUP %s (%s) drives %.1f fF of wire with a %.3f ns transition, on the path to %s" \
+                [get_full_name $pin] [get_property [$pin instance] ref_name] \
+                [expr {1e15 * [$net wire_capacitance $scene max]}] $slew [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    return $found
+}
+
 # Drivers without parasitics, and drivers whose parasitics miss a load, as {unannotated partial}
 proc annotation_gaps {} {
     set file $::report_dir/eco_annotation.tmp
@@ -476,12 +516,26 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     progress "round $round: $buffered drivers buffered"
 
-    # Repair setup by sizing and cloning only
+    # Repair setup by the buffers beside weak drivers above, then by sizing and cloning only
     # Rebuffering on the routed layout stopped the stage in a second round (RSZ-0074, no tree from the global
     # routes of a net that the first round had routed again), and a pin swap leaves the swapped nets with an
     # extracted network whose pins no longer match, which no estimate replaces. An error that stops a repair
     # is printed and the round goes on to be routed and judged like any other.
     if {$fix_setup} {
+        set setup_buffered 0
+        dict for {name entry} [setup_driver_nets] {
+            lassign $entry net driver
+            if {[dict exists $changed $name]} {
+                continue
+            }
+            lassign [sta::pin_location $driver] x y
+            set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+            insert_buffer -net $net -buffer_cell $driver_buffer_cell -location $location \
+                -buffer_name eco_setup_buffer -net_name eco_setup_net
+            puts "ECO buffer beside [get_full_name $driver] on $name for setup"
+            incr setup_buffered
+        }
+        progress "round $round: $setup_buffered weak drivers on paths that miss setup buffered"
         if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_buffering \
             -skip_pin_swap -verbose} message]} {
             puts "ECO round $round: setup repair stopped: $message"
