@@ -96,3 +96,27 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,097,808
+   * - Clock skew within the limit (ECO sizing only)
+     - ECO
+     - -0.081
+     - -0.097
+     - +0.032
+     - 0
+     - n/a
+     - n/a
+   * - Clock skew within the limit (ECO buffers weak drivers)
+     - sign-off
+     - +0.031
+     - 0.000
+     - +0.042
+     - 0
+     - 0
+     - 1,097,857
+   * - Skew closing run from a clean checkout
+     - sign-off
+     - +0.031
+     - 0.000
+     - +0.042
+     - 0
+     - 0
+     - 1,097,857
