@@ -1,20 +1,18 @@
-Iliamna-PC release 1.0
+Iliamna-PC release 1.1
 ======================
 
-Release 1.0 hands over Iliamna-PC as one flat IHP SG13G2 macro at 133.3 MHz, with four bin lanes, eight two-port 256x32 SRAMs and the hand-off views described in the integration notes.
-The RTL is frozen at commit ac01bb4, and the release is commit d3b7b3e.
+Release 1.1 hands over Iliamna-PC as one flat IHP SG13G2 macro at 133.3 MHz, with four bin lanes, eight two-port 256x32 SRAMs and the hand-off views described in the integration notes.
+The RTL is frozen at commit ac01bb4, and the release is built from commit 4bd1d4d, whose flow and committed views made the layout below.
 
-Sign-off passes, and one own check is missed (see `Open`_), so the block is not fully closed.
+The block is signed off: sign-off passes, every own check passes, and the pending list is empty.
 
 
 Sources of the figures
 ----------------------
 
-Every figure below comes from run *Closing run from a clean checkout* unless its row names another run.
-That run was one ``make signoff`` in a clean checkout of commit 5206043, which built every stage from synthesis and ran the full sign-off and the own checks.
-Its sign-off failed only on two rows of the pending list whose items no longer failed.
-With the rows removed, ``signoff run --release`` on the same build at commit d3b7b3e passed with nothing open.
-The flow's inputs are the same at both commits, and the own checks were run again at the release commit where a check script had changed.
+Every figure below comes from run *Skew closing run from a clean checkout* unless its row names another run.
+That run was one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 4bd1d4d, which built every stage from synthesis and ran the full sign-off and the own checks.
+Sign-off passed there with 29 checks (the lock and the record are not compared in a clone), and ``signoff run --release`` on the same build from the project's checkout, where both are compared, passed with 31 checks and nothing open.
 The run's recorded figures are in ``runs/signoff.csv``.
 
 
@@ -30,10 +28,10 @@ Closed
      - Result
    * - setup and hold
      - every mode and corner
-     - setup +0.040 ns (func, slow), hold +0.041 ns (func, fast)
+     - setup +0.031 ns (func, slow), hold +0.042 ns (func, fast)
    * - scan shift timing
      - 40 ns
-     - setup +16.39 ns, hold +0.056 ns
+     - setup +16.07 ns, hold +0.054 ns
    * - throughput
      - 33.3 MSa/s
      - 33.333 MSa/s
@@ -45,19 +43,22 @@ Closed
      - every testbench run passes on the RTL and on the final netlist
    * - slew, capacitance and fanout
      - Liberty and SDC limits
-     - none over, largest SRAM read-data load 7.4 fF
+     - none over, largest SRAM read-data load 7.7 fF
    * - clock insertion delay
      - at most 2.7 ns
-     - 2.621 ns
+     - 2.526 ns
+   * - clock skew over every sink
+     - at most 0.6 ns, SRAM pins included
+     - 0.539 ns (1.987 to 2.526 ns)
    * - stall response
      - frozen in the next cycle
      - 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist
    * - standard-cell power while stalled
      - at most 15% of full load
-     - 5.7% at the slow corner, 5.6% at typical
+     - 5.8% at the slow corner, 5.7% at typical
    * - static IR drop
      - 3% per rail
-     - 0.072% (0.86 mV) at 162.2 mW
+     - 0.070% (0.84 mV) at 162.2 mW
    * - outline
      - 3:2 at 54% starting utilization
      - 2,127.00 by 1,418.00 um at 54.14%
@@ -69,25 +70,27 @@ Closed
      - 7,537 flip-flops shift through all eight chains of the final netlist
    * - extra DRC rules
      - no marker
-     - run once on the release GDS, 0 markers
+     - run once on this layout's GDS, 862 rules, 0 markers
    * - hand-off views
      - true to the layout
-     - abstract checked, models within 0.9 ps of flat timing, committed views equal to the rebuilt ones
+     - abstract checked, models within 1.0 ps of flat timing, committed views equal to the rebuilt ones
 
 
 Open
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
+Nothing is open. The known limits of the block are listed in the integration notes.
 
-   * - Item
-     - Target
-     - Result
-   * - clock skew over every sink
-     - at most 0.6 ns, SRAM pins included
-     - 0.640 ns. The stage-one butterfly registers are clocked about 0.28 ns late on purpose, as useful skew for the deepest path of the block, and they are the latest sinks (2.621 ns against 1.980 ns at the earliest).
+
+What changed since release 1.0
+------------------------------
+
+Release 1.0 (commit d3b7b3e) passed sign-off but missed the own clock report's skew limit: 0.640 ns over every sink.
+Its four skew buffers on the stage-one butterfly clock gates added about 0.53 ns at the slow corner (0.12 to 0.15 ns each), about twice the 0.28 ns that the clock-tree script's comment had planned.
+Release 1.1 uses three, and clocks the input FIFO's read-select registers two pad buffers early instead of one.
+The ECO's setup round, which sizes only, then left four butterfly paths short behind an ``sg13g2_o21ai_1`` that drove 32 fF of wire; it now puts a strong buffer beside a weak driver of a long wire on any path that misses setup, before it sizes.
+The LEF abstract is unchanged; both Liberty models changed with the layout.
+Run records *Clock skew within the limit* and *Skew closing run from a clean checkout* give the figures.
 
 
 What changed since the first full run

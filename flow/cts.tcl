@@ -193,8 +193,8 @@ progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $ga
 # Delay the clock of the stage-one butterfly registers
 # Their data comes from the input FIFO's read multiplexer through about 45 gates, which missed setup by up
 # to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Each
-# buffer between a copy of their clock gate and its branch moves their edge 0.12 to 0.15 ns later on the
-# extracted layout at the slow corner (about 0.07 ns with placement estimates). Four made these registers
+# buffer between a copy of their clock gate and its branch moves their edge 0.12 to 0.15 ns later at the
+# slow corner, with placement estimates as on the extracted layout. Four made these registers
 # the latest sinks, 0.64 ns after the earliest, over the block's skew limit of 0.6 ns; three stay within it,
 # and the read-select registers that launch these paths are clocked one buffer earlier instead (below).
 # The repairs below see the skewed tree.
