@@ -54,6 +54,16 @@ proc report_corner_slack {label} {
     }
 }
 
+# Routing layers and reserves of the global route, the routing session and the ECO
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. Nothing routes above Metal5.
+proc set_routing_reserves {} {
+    set_routing_layers -signal Metal2-Metal5 -clock $::clock_layers
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
 # Write a database and say so
 proc save_stage {name} {
     write_db $::stage_dir/$name

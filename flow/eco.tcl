@@ -71,11 +71,7 @@ set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Routing layers and reserves, as in the routing stage
-set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_reserves
 
 proc is_diode {inst} {
     return [string equal [[$inst getMaster] getName] $::diode_cell]
@@ -399,6 +395,15 @@ proc changed_nets {signatures} {
     return $changed
 }
 
+# Put the strong buffer at the driver's pin, between the driver and the rest of its net
+# The buffer and the new net are named from the prefix, with the number that insert_buffer appends.
+proc buffer_beside_driver {net driver prefix} {
+    lassign [sta::pin_location $driver] x y
+    set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+    insert_buffer -net $net -buffer_cell $::driver_buffer_cell -location $location \
+        -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+}
+
 # Hand the input on unchanged
 # A copy keeps the content exactly; its date is set to now so that make sees the stage done.
 proc hand_on_input {reason} {
@@ -501,10 +506,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     dict for {name entry} $driver_nets {
         lassign $entry net driver
-        lassign [sta::pin_location $driver] x y
-        set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
-        insert_buffer -net $net -buffer_cell $driver_buffer_cell -location $location \
-            -buffer_name eco_driver_buffer -net_name eco_driver_net
+        buffer_beside_driver $net $driver eco_driver
         puts "ECO buffer beside [get_full_name $driver] on $name"
         incr buffered
     }
@@ -528,10 +530,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             if {[dict exists $changed $name]} {
                 continue
             }
-            lassign [sta::pin_location $driver] x y
-            set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
-            insert_buffer -net $net -buffer_cell $driver_buffer_cell -location $location \
-                -buffer_name eco_setup_buffer -net_name eco_setup_net
+            buffer_beside_driver $net $driver eco_setup
             puts "ECO buffer beside [get_full_name $driver] on $name for setup"
             incr setup_buffered
         }

@@ -8,12 +8,7 @@ read_built_constraints
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Routing layers and reserves
-# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. Nothing routes above Metal5.
-set_routing_layers -signal Metal2-Metal5 -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_reserves
 
 # Remove strings of rebuffer cells
 # The repair at global route can leave strings too. They go in this session, before it routes anything,

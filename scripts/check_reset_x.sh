@@ -50,7 +50,7 @@ echo "$tag: $mode simulation of iliamna_pc from $design"
 
 # Compile and run
 log="$work/$mode.log"
-iverilog -g2012 -DFUNCTIONAL -o "$work/$mode.vvp" -s reset_x_tb "$root/tests/checks/reset_x_tb.v" $design \
+iverilog -g2012 -DFUNCTIONAL -I "$root/tests/checks" -o "$work/$mode.vvp" -s reset_x_tb "$root/tests/checks/reset_x_tb.v" $design \
     "$cells" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" $sram_models > "$work/$mode.compile.log" 2>&1
 status=$?
 grep -v "sorry: ifnone" "$work/$mode.compile.log" | grep -i "error" | head -20

@@ -10,7 +10,6 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -103,10 +102,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(gate_sim.ROOT, "build/checks/scan"))
     arguments = parser.parse_args()
 
-    if not os.path.isfile(arguments.netlist):
-        raise gate_sim.CheckError(f"no netlist at {arguments.netlist}")
-    gate_sim.progress(TAG, f"reading {arguments.netlist}")
-    netlist = Netlist(arguments.netlist, arguments.top)
+    netlist = gate_sim.read_netlist(TAG, Netlist, arguments.netlist, arguments.top)
     scan_flops = [instance for instance in netlist.instances if is_scan_flop(instance)]
     gate_sim.progress(TAG, f"{len(netlist.instances)} instances, {len(scan_flops)} scan flip-flops")
 
@@ -150,19 +146,9 @@ def main():
     for chain in range(CHAINS):
         plusargs += [f"+length{chain}={lengths[chain]}", f"+invert{chain}={inversions[chain]}"]
     gate_sim.progress(TAG, "shifting")
-    result = subprocess.run([binary] + plusargs, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    print(result.stdout, end="")
-    lines = [line.strip() for line in result.stdout.splitlines() if line.strip()]
-    if result.returncode != 0 or "scan_shift_tb: PASS" not in lines:
-        raise gate_sim.CheckError("the shift simulation did not pass")
+    gate_sim.run_harness(binary, "scan_shift_tb", plusargs, "shift")
     gate_sim.progress(TAG, f"{len(on_chain)} flip-flops in {CHAINS} chains shifted correctly")
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (gate_sim.CheckError, ValueError, OSError) as error:
-        print(f"{TAG}: {error}")
-        print("FAIL")
-        sys.exit(1)
-    print("PASS")
+    gate_sim.run_check(TAG, main)

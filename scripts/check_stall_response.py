@@ -10,7 +10,6 @@ import argparse
 import fnmatch
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -45,10 +44,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(gate_sim.ROOT, "build/checks/stall"))
     arguments = parser.parse_args()
 
-    if not os.path.isfile(arguments.netlist):
-        raise gate_sim.CheckError(f"no netlist at {arguments.netlist}")
-    gate_sim.progress(TAG, f"reading {arguments.netlist}")
-    netlist = Netlist(arguments.netlist, arguments.top)
+    netlist = gate_sim.read_netlist(TAG, Netlist, arguments.netlist, arguments.top)
 
     # Sort the flip-flops into watched and excluded
     watched = []
@@ -97,19 +93,9 @@ def main():
     sources = [harness, gate_sim.CLOCK_GATE_MODELS, models] + gate_sim.SRAM_MODELS + [arguments.netlist]
     binary = gate_sim.verilate(TAG, work, "stall_response_tb", sources, extra=[f"-I{work}"])
     gate_sim.progress(TAG, f"running {arguments.cycles} cycles")
-    result = subprocess.run([binary, f"+cycles={arguments.cycles}", f"+seed={arguments.seed}"],
-                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    print(result.stdout, end="")
-    lines = [line.strip() for line in result.stdout.splitlines()]
-    if result.returncode != 0 or "stall_response_tb: PASS" not in lines:
-        raise gate_sim.CheckError("the stall simulation did not pass")
+    gate_sim.run_harness(binary, "stall_response_tb", [f"+cycles={arguments.cycles}", f"+seed={arguments.seed}"],
+                         "stall")
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (gate_sim.CheckError, ValueError, OSError) as error:
-        print(f"{TAG}: {error}")
-        print("FAIL")
-        sys.exit(1)
-    print("PASS")
+    gate_sim.run_check(TAG, main)

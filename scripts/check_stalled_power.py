@@ -242,10 +242,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (gate_sim.CheckError, ValueError, OSError) as error:
-        print(f"{TAG}: {error}")
-        print("FAIL")
-        sys.exit(1)
-    print("PASS")
+    gate_sim.run_check(TAG, main)

@@ -10,7 +10,8 @@ CELL_LIBERTY = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg
 SRAM_VERILOG = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 SRAM_MODELS = [os.path.join(SRAM_VERILOG, "RM_IHPSG13_2P_256x32_c2_bm_bist.v"),
                os.path.join(SRAM_VERILOG, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
-CLOCK_GATE_MODELS = os.path.join(ROOT, "tests/checks/clock_gate_models.v")
+CHECKS_DIR = os.path.join(ROOT, "tests/checks")
+CLOCK_GATE_MODELS = os.path.join(CHECKS_DIR, "clock_gate_models.v")
 THREADS = "4"
 
 
@@ -20,6 +21,25 @@ class CheckError(Exception):
 
 def progress(tag, message):
     print(f"{tag}: {message}", flush=True)
+
+
+# Run a check's main function and print its verdict: PASS, or the error and FAIL with exit status 1
+def run_check(tag, main):
+    try:
+        main()
+    except (CheckError, ValueError, OSError) as error:
+        print(f"{tag}: {error}")
+        print("FAIL")
+        sys.exit(1)
+    print("PASS")
+
+
+# Read a gate-level netlist with the given reader class
+def read_netlist(tag, reader, path, top):
+    if not os.path.isfile(path):
+        raise CheckError(f"no netlist at {path}")
+    progress(tag, f"reading {path}")
+    return reader(path, top)
 
 
 def run(tag, command, log_path, cwd=None):
@@ -57,9 +77,18 @@ def verilate(tag, work, harness_top, sources, defines=(), extra=()):
                "-Wno-TIMESCALEMOD", "-Wno-IMPLICIT", "-Wno-PINMISSING", "-Wno-SPECIFYIGN",
                "--timescale", "1ns/1ps", "-O1", "--x-assign", "fast", "--x-initial", "unique",
                "--top-module", harness_top, "--Mdir", os.path.join(work, "obj"),
-               "-o", harness_top, "-DFUNCTIONAL"]
+               "-o", harness_top, "-DFUNCTIONAL", f"-I{CHECKS_DIR}"]
     command += [f"-D{define}" for define in defines]
     command += list(extra)
     command += list(sources)
     run(tag, command, os.path.join(work, "verilator.log"))
     return os.path.join(work, "obj", harness_top)
+
+
+# Run a compiled harness, print its output, and fail unless it exited cleanly with the line "TOP: PASS"
+def run_harness(binary, harness_top, plusargs, what):
+    result = subprocess.run([binary] + list(plusargs), stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(result.stdout, end="")
+    lines = [line.strip() for line in result.stdout.splitlines()]
+    if result.returncode != 0 or f"{harness_top}: PASS" not in lines:
+        raise CheckError(f"the {what} simulation did not pass")

@@ -10,40 +10,7 @@ module reset_x_tb;
     parameter integer BEATS = 8;
     parameter integer DRAIN_CYCLES = 80;
 
-    reg          clk;
-    reg          rst_n;
-    reg  [23:0]  s_axis_tdata;
-    reg          s_axis_tvalid;
-    reg          s_axis_tuser;
-    reg          s_axis_tlast;
-    wire         s_axis_tready;
-    wire         stat_overflow;
-    wire         stat_cfg_error;
-    wire [143:0] m_axis_tdata;
-    wire         m_axis_tvalid;
-    wire         m_axis_tlast;
-    reg          m_axis_tready;
-    wire [7:0]   scan_out;
-
-    iliamna_pc dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .s_axis_tdata(s_axis_tdata),
-        .s_axis_tvalid(s_axis_tvalid),
-        .s_axis_tuser(s_axis_tuser),
-        .s_axis_tlast(s_axis_tlast),
-        .s_axis_tready(s_axis_tready),
-        .stat_overflow(stat_overflow),
-        .stat_cfg_error(stat_cfg_error),
-        .m_axis_tdata(m_axis_tdata),
-        .m_axis_tvalid(m_axis_tvalid),
-        .m_axis_tlast(m_axis_tlast),
-        .m_axis_tready(m_axis_tready),
-        .test_mode(1'b0),
-        .scan_en(1'b0),
-        .scan_in(8'd0),
-        .scan_out(scan_out)
-    );
+    `include "dut_harness.vh"
 
     wire [4:0] control = {s_axis_tready, m_axis_tvalid, m_axis_tlast, stat_overflow, stat_cfg_error};
 
@@ -122,12 +89,7 @@ module reset_x_tb;
         valid_cycles = 0;
         transfers = 0;
         checking = 1'b0;
-        rst_n = 1'b1;
-        s_axis_tdata = 24'd0;
-        s_axis_tvalid = 1'b0;
-        s_axis_tuser = 1'b0;
-        s_axis_tlast = 1'b0;
-        m_axis_tready = 1'b1;
+        drive_idle_inputs;
 
         // Apply reset for its minimum length with the clock running
         #(PERIOD_NS * 1.25);

@@ -7,36 +7,7 @@ module scan_shift_tb;
     localparam int CHAINS = 8;
     localparam int MAX_CYCLES = 200000;
 
-    logic clk;
-    logic rst_n;
-    logic [7:0] scan_in;
-    wire [7:0] scan_out;
-    wire s_axis_tready;
-    wire stat_overflow;
-    wire stat_cfg_error;
-    wire [143:0] m_axis_tdata;
-    wire m_axis_tvalid;
-    wire m_axis_tlast;
-
-    iliamna_pc dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .s_axis_tdata(24'd0),
-        .s_axis_tvalid(1'b0),
-        .s_axis_tuser(1'b0),
-        .s_axis_tlast(1'b0),
-        .s_axis_tready(s_axis_tready),
-        .stat_overflow(stat_overflow),
-        .stat_cfg_error(stat_cfg_error),
-        .m_axis_tdata(m_axis_tdata),
-        .m_axis_tvalid(m_axis_tvalid),
-        .m_axis_tlast(m_axis_tlast),
-        .m_axis_tready(1'b0),
-        .test_mode(1'b1),
-        .scan_en(1'b1),
-        .scan_in(scan_in),
-        .scan_out(scan_out)
-    );
+    `include "dut_harness.vh"
 
     real period_ns;
     int length [CHAINS];
@@ -85,8 +56,10 @@ module scan_shift_tb;
     // Clock at the shift rate
     initial begin
         clk = 1'b0;
-        rst_n = 1'b1;
-        scan_in = 8'd0;
+        drive_idle_inputs;
+        m_axis_tready = 1'b0;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
         #(period_ns / 2.0);
         forever #(period_ns / 2.0) clk = ~clk;
     end

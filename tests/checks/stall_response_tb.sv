@@ -7,40 +7,7 @@ module stall_response_tb;
     // WATCHED, MEMORIES and the watch assignments come from the netlist
     `include "stall_watch.svh"
 
-    logic clk;
-    logic rst_n;
-    logic [23:0] s_axis_tdata;
-    logic s_axis_tvalid;
-    logic s_axis_tuser;
-    logic s_axis_tlast;
-    wire s_axis_tready;
-    wire stat_overflow;
-    wire stat_cfg_error;
-    wire [143:0] m_axis_tdata;
-    wire m_axis_tvalid;
-    wire m_axis_tlast;
-    logic m_axis_tready;
-    wire [7:0] scan_out;
-
-    iliamna_pc dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .s_axis_tdata(s_axis_tdata),
-        .s_axis_tvalid(s_axis_tvalid),
-        .s_axis_tuser(s_axis_tuser),
-        .s_axis_tlast(s_axis_tlast),
-        .s_axis_tready(s_axis_tready),
-        .stat_overflow(stat_overflow),
-        .stat_cfg_error(stat_cfg_error),
-        .m_axis_tdata(m_axis_tdata),
-        .m_axis_tvalid(m_axis_tvalid),
-        .m_axis_tlast(m_axis_tlast),
-        .m_axis_tready(m_axis_tready),
-        .test_mode(1'b0),
-        .scan_en(1'b0),
-        .scan_in(8'd0),
-        .scan_out(scan_out)
-    );
+    `include "dut_harness.vh"
 
     wire [WATCHED-1:0] watched;
     wire [2*MEMORIES-1:0] memory_enables;
@@ -99,12 +66,7 @@ module stall_response_tb;
     endfunction
 
     initial begin
-        rst_n = 1'b1;
-        s_axis_tdata = '0;
-        s_axis_tvalid = 1'b0;
-        s_axis_tuser = 1'b0;
-        s_axis_tlast = 1'b0;
-        m_axis_tready = 1'b1;
+        drive_idle_inputs;
         cycle = 0;
         gap_left = 0;
         sample_index = 0;
