@@ -19,13 +19,18 @@ set strings [remove_rebuffer_strings]
 detailed_placement
 
 # Route globally, and repair the paths that held strings by sizing
+# The setup repair keeps every buffer: removing one merges its two nets into one that has no global route yet,
+# and the estimate judged such a net too short. On the layout of release 1.1 it took out a placement buffer
+# beside an sg13g2_o21ai_1, whose merged net then had 24 fF by estimate and 37 fF once routed again (136 um to
+# its far load), and the worst path read -0.349 ns instead of -0.039 ns at the second global route. Keeping the
+# buffers, it read -0.076 ns there.
 set hold_margin 0.1
 pin_access
 global_route -congestion_report_file $report_dir/global_route_congestion_final.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack global_strings_removed
 if {$strings > 0} {
-    repair_timing -setup -setup_margin 0.0 -skip_buffering
+    repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -congestion_report_file $report_dir/global_route_congestion_strings_repaired.rpt

@@ -88,18 +88,22 @@ foreach script [glob $root/flow/*.tcl] {
     append flow_text [read $handle]
     close $handle
 }
+# Name of the Tcl variable that a layer setting reads, as in $clock_layers or $::clock_layers
+proc setting_name {reference} {
+    return [regsub {^\$(::)?} $reference {}]
+}
 foreach script [glob $root/flow/*.tcl] {
     set handle [open $script]
     set text [read $handle]
     close $handle
     foreach {match signal} [regexp -all -inline {set_routing_layers[^\n]*-signal\s+(\S+)} $text] {
         incr layer_lines
-        regexp "set\\s+[string range $signal 1 end]\\s+(\\S+)" $flow_text -> signal
+        regexp "set\\s+[setting_name $signal]\\s+(\\S+)" $flow_text -> signal
         set top [lindex [split $signal -] end]
         check {"$top" eq "$top_signal_layer"} "[file tail $script] routes signals on $signal"
     }
     foreach {match clock} [regexp -all -inline {set_routing_layers[^\n]*-clock\s+(\S+)} $text] {
-        regexp "set\\s+[string range $clock 1 end]\\s+(\\S+)" $flow_text -> clock
+        regexp "set\\s+[setting_name $clock]\\s+(\\S+)" $flow_text -> clock
         set top [lindex [split $clock -] end]
         check {"$top" eq "$top_signal_layer"} "[file tail $script] routes clocks on $clock"
     }
