@@ -5,9 +5,9 @@ Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
 The ports, stream formats and handshakes are given in the interface description, and the function and the physical plan in the specification.
 
-Release 1.1 is signed off: sign-off passes, every own check passes, and nothing is open. The block's known limits are listed under `Known limits`_.
+Release 1.2 is signed off: sign-off passes, every own check passes, and nothing is open. The block's known limits are listed under `Known limits`_.
 Every figure in these notes names the run that measured it.
-The latest is run *Skew closing run from a clean checkout*, made from a clean checkout of commit 4bd1d4d.
+The latest is run *Release 1.2 run from a clean checkout*, made from a clean checkout of commit ba89486.
 
 
 Placement and orientation
@@ -60,7 +60,7 @@ The regions below are fixed by the floorplan, and the LEF abstract gives the exa
 The middle band lies between the inner SRAM strips of the north and south pairs, and the stream pins face the logic that uses them.
 Within these regions the pins move from run to run.
 
-.. list-table:: Pin positions on the layout of run *Skew closing run from a clean checkout* (pin centres)
+.. list-table:: Pin positions on the layout of run *Release 1.2 run from a clean checkout* (pin centres)
    :header-rows: 1
 
    * - Pins
@@ -100,37 +100,37 @@ Use the figures of the models that you receive, and the table below for planning
      - Fast
      - Source
    * - mean arrival at the registers (insertion delay to balance)
-     - 2.053 ns
-     - 1.340 ns
-     - 0.929 ns
-     - run *Skew closing run from a clean checkout*, sign-off ``clocks``
+     - 2.030 ns
+     - 1.324 ns
+     - 0.917 ns
+     - run *Release 1.2 run from a clean checkout*, sign-off ``clocks``
    * - largest insertion delay over every sink (limit 2.7 ns)
-     - 2.526 ns
+     - 2.484 ns
      - not measured
      - not measured
-     - run *Skew closing run from a clean checkout*, ``make clock-report``
+     - run *Release 1.2 run from a clean checkout*, ``make clock-report``
    * - insertion delay at the SRAM clock pins
-     - 2.083 to 2.227 ns
+     - 2.061 to 2.208 ns
      - not measured
      - not measured
-     - run *Skew closing run from a clean checkout*, ``make clock-report``
+     - run *Release 1.2 run from a clean checkout*, ``make clock-report``
    * - skew over every sink, SRAM pins included (limit 0.6 ns)
-     - 0.539 ns
+     - 0.526 ns
      - not measured
      - not measured
-     - run *Skew closing run from a clean checkout*, ``make clock-report``
+     - run *Release 1.2 run from a clean checkout*, ``make clock-report``
    * - skew at the port registers
-     - 0.149 ns
+     - 0.146 ns
      - 0.085 ns
-     - 0.052 ns
-     - run *Skew closing run from a clean checkout*, sign-off ``clocks`` (port_skew)
+     - 0.054 ns
+     - run *Release 1.2 run from a clean checkout*, sign-off ``clocks`` (port_skew)
    * - largest clock-pin slew (limit 150 ps)
      -
      - 138 ps
      -
-     - run *Skew closing run from a clean checkout*, sign-off ``clocks``
+     - run *Release 1.2 run from a clean checkout*, sign-off ``clocks``
 
-The stage-one butterfly registers are clocked about 0.35 ns after the other registers on purpose (three delay buffers of 0.12 to 0.15 ns each; their mean arrival is 2.477 ns at the slow corner, against 2.150 ns for the other registers), as useful skew for the path that feeds them from the input FIFO, and they are the latest sinks. The input FIFO's read-select registers, which launch most of that path, are tapped two pad buffers short of the registers' mean and arrive at 2.002 to 2.014 ns.
+The stage-one butterfly registers are clocked about 0.32 ns after the other registers on purpose (three delay buffers of 0.12 to 0.15 ns each; their mean arrival is 2.445 ns at the slow corner, against 2.126 ns for the other registers), as useful skew for the path that feeds them from the input FIFO, and they are the latest sinks. The input FIFO's read-select registers, which launch most of that path, are tapped two pad buffers short of the registers' mean and arrive at 1.974 to 1.986 ns.
 None of them is a port register, so the port budgets do not see it.
 
 The insertion delay and skew limits of the specification are held at the slow corner, where the tree is slowest.
@@ -233,7 +233,7 @@ With scan_en high every clock gate is open, and both enables of every SRAM are h
 The SRAMs and the two flip-flops of the reset synchronizer are not in the chains.
 Only scan shift is a timed mode, and capture is not timed as a mode of its own.
 
-.. list-table:: Scan chains on the layout of run *Skew closing run from a clean checkout*
+.. list-table:: Scan chains on the layout of run *Release 1.2 run from a clean checkout*
    :header-rows: 1
 
    * - Item
@@ -275,8 +275,8 @@ The block is checked from its TopMetal1 pins down to the cells.
      - Drop per rail
      - Source
    * - block, TopMetal1 pins to the cells, at the workload's power (162.2 mW)
-     - 0.070% (0.84 mV)
-     - run *Skew closing run from a clean checkout*, sign-off ``ir`` and ``power``
+     - 0.070% (0.83 mV)
+     - run *Release 1.2 run from a clean checkout*, sign-off ``ir`` and ``power``
    * - left for the chip, pads to the block's TopMetal1 pins
      - 2.93% (35.2 mV)
      - 3% less the block's drop, of the 1.2 V supply
@@ -345,8 +345,8 @@ The slow file carries 12% more capacitance and the fast file 12% less, which is 
    * - sign-off ``parasitics``
      - every loaded net of the layout annotated at each corner
 
-Run *Skew closing run from a clean checkout* passed drc, lvs, equiv, gatesim and parasitics, and the release sign-off passed ``rebuilt`` on the views that it built.
-``make check-views`` on its views passed: the abstract has every pin on its edge and layer, and each model's 27 port slacks lie within 1.0 ps of flat timing.
+Run *Release 1.2 run from a clean checkout* passed drc, lvs, equiv, gatesim and parasitics, and the release sign-off passed ``rebuilt`` on the views that it built.
+``make check-views`` on its views passed: the abstract has every pin on its edge and layer, and each model's 27 port slacks lie within 0.9 ps of flat timing.
 
 
 Measured behaviour
@@ -365,23 +365,23 @@ The specification asks for three figures beside the sign-off checks.
    * - processing latency, stalls excluded
      - constant, at most 28 cycles
      - 22 cycles, spread 0 over every testbench run
-     - run *Skew closing run from a clean checkout*, testbench (bench_latency_cycles, latency_spread)
+     - run *Release 1.2 run from a clean checkout*, testbench (bench_latency_cycles, latency_spread)
    * - stall response
      - every pipeline register and all eight SRAM enables frozen in the cycle after a waiting beat meets m_axis_tready low
      - 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist
-     - run *Skew closing run from a clean checkout*, ``make check-stall``
+     - run *Release 1.2 run from a clean checkout*, ``make check-stall``
    * - standard-cell power at full load, slow corner
      -
      - 101.5 mW
-     - run *Skew closing run from a clean checkout*, ``make check-power``
+     - run *Release 1.2 run from a clean checkout*, ``make check-power``
    * - standard-cell power while stalled, slow corner
      - at most 15% of full load
      - 5.88 mW, 5.8% of full load
-     - run *Skew closing run from a clean checkout*, ``make check-power``
+     - run *Release 1.2 run from a clean checkout*, ``make check-power``
    * - standard-cell power while stalled, typical corner
      - at most 15% of full load
      - 5.7% of full load
-     - run *Skew closing run from a clean checkout*, ``make check-power``
+     - run *Release 1.2 run from a clean checkout*, ``make check-power``
 
 The latency counts from the input handshake to the first beat of the vector, for a sample whose slot starts in the cycle after its handshake.
 Range-gate alignment can use it as a constant offset.
@@ -408,9 +408,9 @@ Both flags stay set until reset, so watch them at the top.
 Known limits
 ------------
 
-* Setup closes with +0.031 ns at the slow corner, and the skew over every clock sink is 0.539 ns against the specification's 0.6 ns. The stage-one butterfly paths keep little setup margin, since the useful skew between them and the paths that they launch is set in steps of one buffer (0.12 to 0.15 ns).
+* Setup closes with +0.039 ns at the slow corner, and the skew over every clock sink is 0.526 ns against the specification's 0.6 ns. The stage-one butterfly paths keep little setup margin, since the useful skew between them and the paths that they launch is set in steps of one buffer (0.12 to 0.15 ns).
 * The block is built with four lanes. The two-lane option (LANES = 2) can be synthesized, but the top-level testbench does not run it, and no views or sign-off exist for it.
 * The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
 * Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
-* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS and found no marker (run *Skew closing run from a clean checkout*).
+* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS and found no marker (run *Release 1.2 run from a clean checkout*).
 * The IR drop is static, at the power of the sustained run.

@@ -1,8 +1,8 @@
-Iliamna-PC release 1.1
+Iliamna-PC release 1.2
 ======================
 
-Release 1.1 hands over Iliamna-PC as one flat IHP SG13G2 macro at 133.3 MHz, with four bin lanes, eight two-port 256x32 SRAMs and the hand-off views described in the integration notes.
-The RTL is frozen at commit ac01bb4, and the release is built from commit 4bd1d4d, whose flow and committed views made the layout below.
+Release 1.2 hands over Iliamna-PC as one flat IHP SG13G2 macro at 133.3 MHz, with four bin lanes, eight two-port 256x32 SRAMs and the hand-off views described in the integration notes.
+The RTL is frozen at commit ac01bb4, and the release is built from commit ba89486, whose flow and committed views made the layout below.
 
 The block is signed off: sign-off passes, every own check passes, and the pending list is empty.
 
@@ -10,8 +10,8 @@ The block is signed off: sign-off passes, every own check passes, and the pendin
 Sources of the figures
 ----------------------
 
-Every figure below comes from run *Skew closing run from a clean checkout* unless its row names another run.
-That run was one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 4bd1d4d, which built every stage from synthesis and ran the full sign-off and the own checks.
+Every figure below comes from run *Release 1.2 run from a clean checkout* unless its row names another run.
+That run was one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit ba89486, which built every stage from synthesis and ran the full sign-off and the own checks.
 Sign-off passed there with 29 checks (the lock and the record are not compared in a clone), and ``signoff run --release`` on the same build from the project's checkout, where both are compared, passed with 31 checks and nothing open.
 The run's recorded figures are in ``runs/signoff.csv``.
 
@@ -28,10 +28,10 @@ Closed
      - Result
    * - setup and hold
      - every mode and corner
-     - setup +0.031 ns (func, slow), hold +0.042 ns (func, fast)
+     - setup +0.039 ns (func, slow), hold +0.040 ns (func, fast)
    * - scan shift timing
      - 40 ns
-     - setup +16.07 ns, hold +0.054 ns
+     - setup +16.39 ns, hold +0.051 ns
    * - throughput
      - 33.3 MSa/s
      - 33.333 MSa/s
@@ -43,13 +43,13 @@ Closed
      - every testbench run passes on the RTL and on the final netlist
    * - slew, capacitance and fanout
      - Liberty and SDC limits
-     - none over, largest SRAM read-data load 7.7 fF
+     - none over, largest SRAM read-data load 7.6 fF
    * - clock insertion delay
      - at most 2.7 ns
-     - 2.526 ns
+     - 2.484 ns
    * - clock skew over every sink
      - at most 0.6 ns, SRAM pins included
-     - 0.539 ns (1.987 to 2.526 ns)
+     - 0.526 ns (1.958 to 2.484 ns)
    * - stall response
      - frozen in the next cycle
      - 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist
@@ -58,7 +58,7 @@ Closed
      - 5.8% at the slow corner, 5.7% at typical
    * - static IR drop
      - 3% per rail
-     - 0.070% (0.84 mV) at 162.2 mW
+     - 0.070% (0.83 mV) at 162.2 mW
    * - outline
      - 3:2 at 54% starting utilization
      - 2,127.00 by 1,418.00 um at 54.14%
@@ -73,7 +73,7 @@ Closed
      - run once on this layout's GDS, 862 rules, 0 markers
    * - hand-off views
      - true to the layout
-     - abstract checked, models within 1.0 ps of flat timing, committed views equal to the rebuilt ones
+     - abstract checked, models within 0.9 ps of flat timing, committed views equal to the rebuilt ones
 
 
 Open
@@ -82,15 +82,26 @@ Open
 Nothing is open. The known limits of the block are listed in the integration notes.
 
 
-What changed since release 1.0
+What changed since release 1.1
 ------------------------------
+
+Release 1.1 (commit 4bd1d4d) was signed off with setup +0.031 ns and a clock skew of 0.539 ns.
+Release 1.2 moves the code that the flow and the checks repeated into shared procedures: the routing layers and reserves, the ECO's buffer beside a driver, the gate-level checks' runner, netlist reader and harness runner, and the check harnesses' design under test.
+A clean run of that code alone gave the layout of release 1.1 byte for byte, but the floorplan check failed on the shared procedure's ``$::clock_layers``, which it did not resolve; the check now resolves it (run record *Shared-code run from a clean checkout*).
+The routing session's setup repair now keeps every buffer: removing one beside a one-strength ``sg13g2_o21ai_1`` had merged a 136 um net that the estimate judged 13 fF short, and cost 0.31 ns at the second global route (run record *Setup lost in the routing session's repair*).
+Setup at sign-off rose to +0.039 ns, and the clock tree, on new wires, arrives 20 to 40 ps earlier with a skew of 0.526 ns.
+The LEF abstract is unchanged; both Liberty models changed with the layout.
+
+
+What changed in release 1.1
+---------------------------
 
 Release 1.0 (commit d3b7b3e) passed sign-off but missed the own clock report's skew limit: 0.640 ns over every sink.
 Its four skew buffers on the stage-one butterfly clock gates added about 0.53 ns at the slow corner (0.12 to 0.15 ns each), about twice the 0.28 ns that the clock-tree script's comment had planned.
 Release 1.1 uses three, and clocks the input FIFO's read-select registers two pad buffers early instead of one.
 The ECO's setup round, which sizes only, then left four butterfly paths short behind an ``sg13g2_o21ai_1`` that drove 32 fF of wire; it now puts a strong buffer beside a weak driver of a long wire on any path that misses setup, before it sizes.
 The LEF abstract is unchanged; both Liberty models changed with the layout.
-Run records *Clock skew within the limit* and *Skew closing run from a clean checkout* give the figures.
+Run records *Clock skew within the limit* and *Skew closing run from a clean checkout* give its figures.
 
 
 What changed since the first full run

@@ -55,9 +55,44 @@ This is the weak driver that the ECO's setup round buffers on the routed layout 
 record "Clock skew within the limit"), so the flow closed; the loss shows at global
 route and makes the ECO carry the repair.
 
+Experiment run
+--------------
+
+An experiment build (a clone of commit ``142ea93`` with ``-skip_buffer_removal`` on the
+routing session's setup repair, and the clock-tree and global-route databases of run
+"Shared-code run from a clean checkout") ran the routing session, the ECO, the final
+stage, the views, the full sign-off and the own checks at eight threads.
+
+=================================== ==================== ====================
+                                    Shared-code run      Buffers kept
+=================================== ==================== ====================
+Second global route (setup, slow)   -0.349 ns            -0.076 ns
+Routed, extracted (setup, slow)     -0.088 ns            -0.025 ns
+Routed, extracted (hold, slow/fast) -0.150 / -0.029 ns   -0.155 / -0.033 ns
+ECO                                 2 rounds, 3 setup    2 rounds, 3 setup
+                                    buffers              buffers
+Sign-off setup, slow                +0.031 ns            +0.039 ns
+Sign-off hold, fast / slow          +0.042 / +0.087 ns   +0.040 / +0.062 ns
+Shift mode setup / hold             +16.07 / +0.054 ns   +16.39 / +0.051 ns
+Clock insertion, largest            2.526 ns             2.484 ns
+Clock skew, every sink              0.539 ns             0.526 ns
+SRAM clock pins                     2.083 to 2.227 ns    2.061 to 2.208 ns
+Skew at the port registers          0.149 ns             0.146 ns
+IR drop                             0.070%               0.070%
+Cell area                           1,097,857 um2        1,098,137 um2
+Router and antenna violations       0 and 0              0 and 0
+=================================== ==================== ====================
+
+Sign-off passed (``SIGNOFF PASS iliamna_pc: 30 passed``; ``lock`` not applicable in the
+clone, ``record`` passed against the recorded figures) and every own check passed,
+including the floorplan check with the fix of run record "Shared-code run from a clean
+checkout". Setup gains 8 ps at sign-off and the routed layout reaches the ECO 63 ps
+closer; hold at the fast corner loses 2 ps and at the slow corner 25 ps, both well above
+zero. The clock tree arrives 20 to 40 ps earlier on its new wires (mean 2.030 ns at the slow corner, was 2.053 ns).
+
 Outcome
 -------
 
-The route session's setup repair gets ``-skip_buffer_removal`` in an experiment run from
-the same ``8_global_repair.odb``; its outcome is in the run table and the records that
-follow.
+The change was kept (commit ``ba89486``), with the Liberty models of the experiment
+build, and the release run was made from a clean checkout of that commit (run record
+"Release 1.2 run from a clean checkout").

@@ -120,3 +120,43 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,097,857
+   * - Shared-code run from a clean checkout
+     - sign-off
+     - +0.031
+     - 0.000
+     - +0.042
+     - 0
+     - 0
+     - 1,097,857
+   * - Setup lost in the routing session's repair (probe, as in the flow)
+     - second global route
+     - -0.349
+     - -3.796
+     - +0.071
+     - not read
+     - n/a
+     - n/a
+   * - Setup lost in the routing session's repair (probe, buffers kept)
+     - second global route
+     - -0.076
+     - -0.307
+     - +0.071
+     - not read
+     - n/a
+     - n/a
+   * - Setup lost in the routing session's repair (experiment build)
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,098,137
+   * - Release 1.2 run from a clean checkout
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,098,137

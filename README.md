@@ -9,8 +9,8 @@ one flat IHP SG13G2 macro at 133.3 MHz with eight two-port 256x32 SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of the run "Skew closing run from a clean checkout" (in `runs/`,
-commit `4bd1d4d`): the delay-line SRAM pairs on the west, the corner-turn pairs on the
+The routed layout of the run "Release 1.2 run from a clean checkout" (in `runs/`,
+commit `ba89486`): the delay-line SRAM pairs on the west, the corner-turn pairs on the
 east, the logic in the middle band and the centre columns, the pin channels between each
 pair kept for the read-capture registers and the memories' interface cells, and the
 TopMetal1 supply straps running north to south. `make picture` draws it from the final
@@ -18,16 +18,23 @@ GDS.
 
 ## Status
 
-**Release 1.1 (built from commit `4bd1d4d`). Signed off: SIGNOFF PASS, every own check
+**Release 1.2 (built from commit `ba89486`). Signed off: SIGNOFF PASS, every own check
 passes, and `signoff/pending` is empty.** One `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit `4bd1d4d` built every stage from synthesis and ran the full
+clean checkout of commit `ba89486` built every stage from synthesis and ran the full
 sign-off and the own checks: SIGNOFF PASS with 29 checks, and every own check passed.
 `lock` and `record` were not applicable there (the clone has no locked copy beside it,
 and the run wrote the record itself). `signoff run --release` on the same build from the
 project's checkout, where the lock and the record are compared, then passed with 31
-checks and nothing open (run record "Skew closing run from a clean checkout"). The
-commits after `4bd1d4d` change the documents, the run records and one comment in
-`flow/cts.tcl` (the delay of a skew buffer); no script's function changed.
+checks and nothing open (run record "Release 1.2 run from a clean checkout"). The
+commits after `ba89486` change the documents and the run records only.
+
+Release 1.1 (commit `4bd1d4d`, run "Skew closing run from a clean checkout") was signed
+off too. Release 1.2 moves the code that the flow and the checks repeated into shared
+procedures (run record "Shared-code run from a clean checkout": the same layout byte for
+byte, and one own check that failed on the shared code and was fixed), and keeps every
+buffer in the routing session's setup repair, whose buffer removal had cost 0.31 ns at
+global route (run record "Setup lost in the routing session's repair"). Setup at sign-off
+is +0.039 ns instead of +0.031 ns, and the clock skew 0.526 ns instead of 0.539 ns.
 
 Release 1.0 (commit `d3b7b3e`) missed one own check, the clock skew over every sink
 (0.640 ns against 0.6 ns). Release 1.1 clocks the stage-one butterfly registers with
@@ -41,29 +48,29 @@ The RTL is frozen at commit `ac01bb4`; the die is 2127.00 x 1418.00 um and the c
 
 ## Targets and results
 
-Figures come from the run "Skew closing run from a clean checkout" (flow, sign-off and
-own checks from a clean checkout of commit `4bd1d4d`) unless the row names another run.
+Figures come from the run "Release 1.2 run from a clean checkout" (flow, sign-off and
+own checks from a clean checkout of commit `ba89486`) unless the row names another run.
 Slack is with extracted parasitics, 5% derates and the specification's uncertainty.
 
 | Target | Specification | Result | Source |
 | --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.031 ns (slow, func), hold +0.042 ns (fast), +0.087 ns (slow) | sign-off `slack` |
-| Scan shift mode | 40 ns | setup +16.07 ns, hold +0.054 ns | sign-off `slack` |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | sign-off `slack` |
+| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | sign-off `slack` |
 | Throughput | 33.3 MSa/s | 33.333 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
-| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.149 ns | sign-off `sdc`, `slack`, `clocks` |
-| Clock insertion delay | at most 2.7 ns | 2.526 ns, SRAM pins 2.083 to 2.227 ns | own `clock-report` |
-| Clock skew | at most 0.6 ns, SRAM pins included | 0.539 ns (1.987 to 2.526 ns) | own `clock-report` |
+| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | sign-off `sdc`, `slack`, `clocks` |
+| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | own `clock-report` |
+| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | own `clock-report` |
 | Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | own `check-stall` |
 | Stalled power | at most 15% of full load | 5.8% at slow, 5.7% at typical (final netlist with parasitics) | own `check-power` |
 | Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.070% (0.84 mV) at 162.2 mW | sign-off `ir`, `power` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.7 fF (limit 64 fF) | sign-off `electrical` |
+| Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | sign-off `ir`, `power` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | sign-off `electrical` |
 | DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on the same layout, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | own `check-scan` |
-| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 1.0 ps of flat timing on 27 port slacks | sign-off `rebuilt`, own `check-views` |
+| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
 
