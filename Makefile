@@ -6,8 +6,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK := ihp-sg13g2
 export TMPDIR := /tmp
 
-SIGNOFF_CONFIG := signoff/iliamna_pc.toml
-SIGNOFF_OUT := build/signoff
+# DESIGN=iliamna_pc_2l builds, checks and signs off the two-lane derivative instead of the four-lane block
+DESIGN ?= iliamna_pc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff$(if $(filter iliamna_pc_2l,$(DESIGN)),/iliamna_pc_2l)
 # --record renews runs/signoff.csv from a full run, --release applies the release bars
 SIGNOFF_FLAGS ?=
 PYTHON ?= python3
@@ -25,6 +27,7 @@ help:
 	@echo "make views      every hand-off view of the final layout, in build/views"
 	@echo "make check-views  the abstract and the timing models against the final layout"
 	@echo "make signoff    every stage to GDS, the full sign-off and the own checks"
+	@echo "add DESIGN=iliamna_pc_2l to any target for the two-lane derivative"
 
 include flow/flow.mk
 -include flow/backend.mk
@@ -47,8 +50,10 @@ mutants:
 
 # Continuous integration: function, then the flow through global placement
 ci: model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
-	$(MAKE) ci-flow
+	signoff run signoff/iliamna_pc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/iliamna_pc_2l.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/iliamna_pc_2l/ci
+	$(MAKE) ci-flow DESIGN=iliamna_pc
 
 ci-flow: place
 	$(MAKE) check-floorplan
@@ -65,9 +70,10 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/flow build/signoff build/checks
+	rm -rf build/flow build/signoff build/checks build/views build/views_2l
 
-# Layout picture for the README, from the final GDS
+# Layout picture from the final GDS, for the README or, of the derivative, the integration notes
+PICTURE := doc/layout$(if $(filter iliamna_pc_2l,$(DESIGN)),_2l).png
 picture: $(STAGE_DIR)/10_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	    -rd png=doc/layout.png
+	    -rd png=$(PICTURE)

@@ -2,7 +2,7 @@
 
 # Settings
 # flow.mk comes first and gives the stage folder, the views and the constraints.
-BACKEND_DESIGN ?= iliamna_pc
+BACKEND_DESIGN ?= $(DESIGN)
 BACKEND_THREADS ?= 8
 BACKEND_CPUS ?=
 KLAYOUT ?= klayout

@@ -5,16 +5,26 @@ export PROJECT_ROOT
 
 # Design
 export PLATFORM = ihp-sg13g2
-export DESIGN_NAME = iliamna_pc
-export DESIGN_NICKNAME = iliamna_pc
+# DESIGN is iliamna_pc (four lanes) or iliamna_pc_2l (the two-lane derivative, a wrapper of the same RTL)
+DESIGN ?= iliamna_pc
+export DESIGN_NAME = $(DESIGN)
+export DESIGN_NICKNAME = $(DESIGN)
+DERIVATIVE_TOP := $(PROJECT_ROOT)/rtl/iliamna_pc_2l.v
+ifeq ($(DESIGN),iliamna_pc_2l)
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+else
+export VERILOG_FILES = $(filter-out $(DERIVATIVE_TOP),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)))
+endif
 export SDC_FILE = $(PROJECT_ROOT)/constraints/iliamna_pc.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
-# Lane count (4 or 2)
-LANES ?= 4
-export VERILOG_TOP_PARAMS = LANES $(LANES)
-export FLOW_VARIANT = lanes$(LANES)
+# Lane count: the derivative's wrapper sets two lanes itself
+ifeq ($(DESIGN),iliamna_pc_2l)
+export FLOW_VARIANT = lanes2
+else
+export VERILOG_TOP_PARAMS = LANES 4
+export FLOW_VARIANT = lanes4
+endif
 export WORK_HOME = $(PROJECT_ROOT)/build/flow
 
 # SRAM views

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/views.tcl
 read_verilog $::env(SYNTH_NETLIST)
-link_design iliamna_pc
+link_design $::env(DESIGN_NAME)
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -123,11 +123,19 @@ set south_outer_y $core_y0
 set south_inner_y [snap [expr {$core_y0 + $sram_height + $channel}] $core_y0 $row_height]
 
 # Slots from north to south on each side
-set slots [list \
-    [list $north_outer_y R0] \
-    [list $north_inner_y MX] \
-    [list $south_inner_y R0] \
-    [list $south_outer_y MX]]
+# With four banks a side, the north and south pairs frame the middle band. With two, the derivative's pairs lie
+# along the south edge, the delay lines next to the clock pin and the sample stream, and the logic above them.
+if {[llength $delay_banks] == 4} {
+    set slots [list \
+        [list $north_outer_y R0] \
+        [list $north_inner_y MX] \
+        [list $south_inner_y R0] \
+        [list $south_outer_y MX]]
+} else {
+    set slots [list \
+        [list $south_inner_y R0] \
+        [list $south_outer_y MX]]
+}
 
 foreach names [list $delay_banks $corner_turns] x [list $west_x $east_x] {
     foreach name $names slot $slots {
@@ -154,7 +162,11 @@ foreach inst $srams {
 # The middle band lies between the inner strips of the north and south pairs; the test ports sit on the south
 # edge between the west and east pairs, and the clock enters near the southwest corner.
 set band_low [expr {$south_inner_y + $sram_height + $halo}]
-set band_high [expr {$north_inner_y - $halo}]
+if {[llength $delay_banks] == 4} {
+    set band_high [expr {$north_inner_y - $halo}]
+} else {
+    set band_high [expr {$core_y1 - $corridor}]
+}
 set between_low [expr {$west_x + $sram_width + $halo}]
 set between_high [expr {$east_x - $halo}]
 puts [format "Middle band %.1f to %.1f um, test ports between %.1f and %.1f um" \

@@ -3,12 +3,24 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 
-LANES ?= 4
-FLOW_VARIANT ?= lanes$(LANES)
+# DESIGN is iliamna_pc, the four-lane block, or iliamna_pc_2l, the two-lane derivative; each builds in its own folder
+DESIGN ?= iliamna_pc
+ifeq ($(DESIGN),iliamna_pc_2l)
+FLOW_VARIANT := lanes2
+else ifeq ($(DESIGN),iliamna_pc)
+FLOW_VARIANT := lanes4
+else
+$(error DESIGN must be iliamna_pc or iliamna_pc_2l)
+endif
 FLOW_BUILD := $(PROJECT_ROOT)/build/flow
 STAGE_DIR := $(FLOW_BUILD)/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_BUILD)/logs/$(FLOW_VARIANT)
-SYNTH_NETLIST ?= $(FLOW_BUILD)/results/ihp-sg13g2/iliamna_pc/$(FLOW_VARIANT)/1_2_yosys.v
+SYNTH_NETLIST ?= $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)/1_2_yosys.v
+# The RTL that each design synthesizes: the four-lane block leaves out the derivative's wrapper
+DESIGN_RTL := $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+ifeq ($(DESIGN),iliamna_pc)
+DESIGN_RTL := $(filter-out $(PROJECT_ROOT)/rtl/iliamna_pc_2l.v,$(DESIGN_RTL))
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,10 +29,10 @@ FLOW_THREADS ?= 8
 
 # Synthesis through ORFS
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
-    LANES=$(LANES) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
+    DESIGN=$(DESIGN) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=4
 
 # Views and threads
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) STAGE_DIR=$(STAGE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+FLOW_ENV = DESIGN_NAME=$(DESIGN) FLOW_DIR=$(FLOW_DIR) STAGE_DIR=$(STAGE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
     TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     SRAM_NAME=$(SRAM_NAME) SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef \
     SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib" \
@@ -29,9 +41,15 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) STAGE_DIR=$(STAGE_DIR) PLATFORM_DIR=$(PLATFORM_D
     FLOW_THREADS=$(FLOW_THREADS)
 
 # Floorplan
-# The die height was fixed at RTL freeze from that synthesis (54,050 cells of 820,789 um2 and eight SRAMs
-# at 54% in a 3:2 outline); empty recomputes it from the netlist.
+# The four-lane die height was fixed at RTL freeze from that synthesis (54,050 cells of 820,789 um2 and eight
+# SRAMs at 54% in a 3:2 outline); empty recomputes it from the netlist.
+# The derivative's was fixed from its first synthesis in the same way (43,279 cells of 684,446 um2 and four
+# SRAMs give 1749 x 1166 um).
+ifeq ($(DESIGN),iliamna_pc)
 DIE_HEIGHT ?= 1418
+else
+DIE_HEIGHT ?= 1166
+endif
 DELAY_LINE_PATTERN ?= *delay_line*
 CORNER_TURN_PATTERN ?= *corner_turn*
 SYNCHRONIZER_PATTERN ?= *reset_sync*
@@ -77,7 +95,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call stamp_rule,synth,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)) $(FLOW_DIR)/config.mk $(SDC_FILES),LANES=$(LANES)))
+$(eval $(call stamp_rule,synth,$(DESIGN_RTL) $(FLOW_DIR)/config.mk $(SDC_FILES),DESIGN=$(DESIGN)))
 $(eval $(call stamp_rule,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(FLOORPLAN_ENV)))
 $(eval $(call stamp_rule,grid,$(FLOW_DIR)/grid.tcl,))
 $(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/sram_capture.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))

@@ -74,6 +74,13 @@ def stream(def_file, gds_file, design, lef_files, cell_gds, platform_dir):
     errors += len(missing)
     print(f"{len(used_vias - layer_names)} vias used, {len(via_cells)} via cells streamed")
 
+    # Name the via cells after the design
+    # Both macros of the project stream vias of the same names, so a chip that holds both would merge them.
+    for cell in streamed.each_cell():
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{design}_{cell.name}"
+    print(f"renamed {len(via_cells)} via cells with the prefix {design}_")
+
     streamed.write(gds_file)
     print(f"wrote {gds_file} with {streamed.cells()} cells, {errors} errors")
     return errors

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/views.tcl
 read_verilog $::env(SYNTH_NETLIST)
-link_design iliamna_pc
+link_design $::env(DESIGN_NAME)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
