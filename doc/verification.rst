@@ -19,21 +19,30 @@ Testbench
 ---------
 
 The testbench tb/iliamna_pc_tb.sv drives the block only through its ports.
-Each run reads three files from tests/cases/, written by tests/gen_cases.py from the model: the input beats with their idle gaps, the expected output beats, and the events of the run (stalls on the result port, resets, dropped samples and dropped packets).
-You regenerate the files with ``make cases`` after any change to the model or to the generator, and commit them with it.
+The two-lane derivative has its own testbench, tb/iliamna_pc_2l_tb.sv, with the same runs.
+Both share their body, tb/iliamna_pc_bench.svh, and differ only in the design that they instantiate and in the slot length (``SLOT_CYCLES``, 4 or 8 cycles).
+Each run reads three files, written by tests/gen_cases.py from the model: the input beats with their idle gaps, the expected output beats, and the events of the run (stalls on the result port, resets, dropped samples and commit markers, dropped packets, and the beats that must find the block idle).
+The four-lane files are in tests/cases/ and the two-lane files in tests/cases/lanes2/.
+You regenerate both sets with ``make cases`` after any change to the model or to the generator, and commit them with it.
+
+For a case with no reset and with m_axis_tready high outside its stalls, the generator follows the testbench's timing rule cycle by cycle (slot starts, result beats, the freeze and the FIFO) at a latency of 22 or 26 cycles.
+It uses this to start a stall in the cycle in which a given result beat appears, to list every sample and marker that meets a full FIFO, and to fail before writing a case whose stalls do not hold a beat for their full length or whose idle gaps do not find the block empty.
 
 In every run the testbench checks the following:
 
 * every transferred beat and its m_axis_tlast against the model, bit for bit,
 * the slot-start rule and a constant latency, learned from the first vector and then applied to every beat,
+* that the latency is at most 28 cycles,
 * that a waiting beat holds its data and m_axis_tvalid until it is taken,
-* the FIFO drop rule, so a sample is dropped exactly when the case says so,
+* the FIFO drop rule, so a sample is dropped exactly when the case says so, and a commit marker listed as dropped meets a FIFO full of samples,
+* where the case marks a beat as the end of an idle gap, that the FIFO is empty, no slot is in flight and no result beat waits when the beat arrives,
 * both status flags, low until the cycle after their cause and then high until reset,
 * s_axis_tready and m_axis_tvalid low in reset, and s_axis_tready low for the two synchronizer cycles after the release (none in test mode),
 * a watchdog on the whole run and a limit of 2,000 cycles without progress.
 
 A run passes when its last line is ``BENCH PASS``.
-The workload run also prints the latency, the throughput and the load and stall windows that the power analysis uses.
+Every run prints the latency and the most samples that waited in the FIFO by the rule.
+The workload run also prints the throughput and the load and stall windows that the power analysis uses, and fails if the load window carries less than one vector per slot.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -60,6 +69,34 @@ The workload run also prints the latency, the throughput and the load and stall 
    * - ``+test=reset``
      - resets of 4 cycles in mid-traffic, during a stall and in test mode, each with the next beat offered in the first cycle in which s_axis_tready is high
 
+Each two-lane run keeps the content of its four-lane counterpart with the inputs spaced for the slot of eight cycles and the idle gap of 76 cycles.
+The table gives what differs.
+
+.. list-table:: Two-lane bench runs
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - samples every 8 cycles, and the stall of 48 cycles starts in the cycle in which a result beat appears, so that all 48 cycles are frozen
+   * - ``+test=backpressure +seed=1`` to ``3``
+     - spacing 9 to 17 cycles
+   * - ``+test=wait_valid``
+     - spacing 9 to 13 cycles, and the burst every 8 cycles
+   * - ``+test=gaps``
+     - random spacing 8 to 15 cycles, and runs of 14 samples at every spacing from 8 to 15 cycles
+   * - ``+test=config``
+     - spacing 8 to 10 cycles, and a packet that queues behind a sample while a stall of 24 cycles on the previous vector holds that sample in the FIFO, so that the commit must wait for the front while stage two is already empty
+   * - ``+test=windows``
+     - four windows of 64 samples every 8 cycles with the 76-cycle gap, 48 stall cycles on the last result beat of the first window, 24 in mid-window and 24 on the last result beat of the second, 48 on the last result beat of the third, which a packet closes instead of TLAST, and 48 near the start of the fourth, and every window start must find the block idle
+   * - ``+test=overflow``
+     - a freeze of 170 cycles at full rate (an empty FIFO fills after about 128 frozen cycles), in which one sample, the commit marker of a packet and three more samples meet a full FIFO, then a good packet that must still commit, and a burst of 32 samples one cycle apart, faster than the sender may send, which loses 12 of them including its TLAST sample
+   * - ``+test=fullscale``
+     - samples every 8 cycles
+   * - ``+test=reset``
+     - the reset during the stall falls about 10 cycles into it
+
 The runs are short, so the gate-level and mutant checks can repeat them many times.
 The same runs are repeated by the sign-off tool on the synthesized netlist and on the final netlist, from random and all-ones starts.
 
@@ -68,6 +105,7 @@ Coverage and mutants
 --------------------
 
 The runs together must reach 90% of the RTL's lines and branches, and they reach 99.4% of the lines (480 of 483) and 98.1% of the branches (153 of 156).
+The two-lane runs reach 99.4% of the lines (482 of 485) and 98.1% of the branches (153 of 156) of the two-lane build.
 The branches that remain are the twiddle cases for the exponents 8 and 12 and the default case of the stage-two twiddle multipliers, which no power reaches.
 
 The mutant check flips or sticks one bit of an operator, a condition, a constant or a register, or removes a reset, and reruns the bench on each mutant.
@@ -115,6 +153,56 @@ The survivors below cannot change any output under a legal input, so they stay.
      - The flag's clock gate stays open while the flag is high, and reset clears the sum stage that feeds it, so the first clock edge of a reset loads a zero. The stages after it are reset directly, so the flag cannot start a write or a beat in the meantime.
 
 The reset in test mode of the reset run catches the mutant that ties test_mode low in the reset synchronizer, which no other run can show.
+
+The two-lane build is drawn on its own, and seed N below is the draw of ``signoff run --seed N``.
+Three of its first survivors were answered with tests.
+A stuck commit when the FIFO is full shows only when a commit marker meets a full FIFO, which the overflow run now makes happen, followed by a packet that must still commit.
+Two mutants let a commit ignore the front of the pipeline, and they show only when a marker waits behind a sample that the front still holds while stage two is already empty, which the config run now sets up with a freeze.
+
+.. list-table:: Two-lane mutant results
+   :header-rows: 1
+
+   * - Draw
+     - Whole design
+     - Control logic
+   * - no seed (as in CI)
+     - 29 of 30
+     - 18 of 20
+   * - seed 1
+     - 30 of 30
+     - 19 of 20
+   * - seed 2
+     - 28 of 30
+     - 19 of 20
+
+.. list-table:: Surviving two-lane mutants
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Draw
+     - Mutant
+     - Why no legal input shows it
+   * - no seed
+     - The write enable of lane 0's corner-turn SRAM is stuck at 1
+     - The write address and data registers load only in the lane's select cycles, so every extra write repeats the last write to the same word with the same data, or writes a row of branch 0, which bypasses the memory and is never read.
+   * - no seed
+     - The butterfly valid flag of stage one loses its reset
+     - Its clock gate stays open while the flag is high, and reset clears the delay line that feeds it, so the first clock edge of a reset loads a zero.
+   * - no seed
+     - The write valid flag of delay-line bank 0 is stuck at 1
+     - The bank then writes in every running cycle, but the held sample and its count change only at a slot start, so each extra write repeats the last write of the bank. After a reset the held count is 0, and word 0 is written by the first sample before any read uses it.
+   * - seed 1
+     - The write enable of delay-line bank 1 is stuck at 1, also while frozen
+     - As for bank 0, every extra write repeats the last write with the same data, and after a reset the held count selects bank 0.
+   * - seed 2
+     - In output unit 0, bit 4 of the Q remainder is stuck at 0 in the sticky term of the rounding
+     - Unit 0 forms channels 0, 4, 8 and 12, where every stage-two twiddle is trivial and multiplies by exactly 2048. Their sums are therefore multiples of 2\ :sup:`11` before the scaling, and bit 4 of the remainder is always 0.
+   * - seed 2
+     - The busy flag of stage one is stuck at 0 in the front's busy term
+     - At two lanes the delay line stays busy from the first to the ninth running cycle after every slot start, until its last fetch is loaded into the tap register, and stage one is busy only within that time, so the front's busy term never changes. A probe of both flags over every two-lane run found no cycle with stage one busy alone.
+   * - seed 2
+     - The product valid flag of stage two loses its reset
+     - It is clocked by the control gate, which runs during reset, and reset clears the butterfly flag that feeds it, so the first clock edge of a reset loads a zero.
 
 
 Own checks
