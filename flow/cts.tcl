@@ -198,7 +198,7 @@ progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $ga
 # the latest sinks, 0.64 ns after the earliest, over the block's skew limit of 0.6 ns; three stay within it,
 # and the read-select registers that launch these paths are clocked one buffer earlier instead (below).
 # The repairs below see the skewed tree.
-set skewed_gates {u_front.u_stage_one.u_gate_butterfly.u_gate*}
+set skewed_gates {*u_front.u_stage_one.u_gate_butterfly.u_gate*}
 set skew_stages 3
 set skewed 0
 foreach inst $gates {
@@ -317,7 +317,7 @@ set pad_delay 0.12
 # Clock the input FIFO's read-select registers two buffers earlier
 # They launch the stage-one butterfly paths, the deepest in the block, whose capture edge is delayed above.
 # Their own data inputs kept more than 1.3 ns of setup slack, and they stay later than the earliest sinks.
-set advanced_registers {u_input_fifo.read_select*}
+set advanced_registers {*u_input_fifo.read_select*}
 set register_advance 0.24
 proc group_advance {group} {
     foreach load $group {

@@ -61,7 +61,14 @@ FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=C
     SYNCHRONIZER_PATTERN="$(SYNCHRONIZER_PATTERN)"
 
 # Placement
-PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO) CHANNEL_OPEN_ROWS=3
+# The derivative holds its sequencer beside the FIFO during global placement (flow/sequencer_anchor.tcl).
+ifeq ($(DESIGN),iliamna_pc_2l)
+SEQUENCER_ANCHOR ?= *u_sequencer.*
+else
+SEQUENCER_ANCHOR ?=
+endif
+PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO) CHANNEL_OPEN_ROWS=3 \
+    SEQUENCER_ANCHOR="$(SEQUENCER_ANCHOR)"
 
 # Repair
 REPAIR_ENV = SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.03 \
@@ -98,7 +105,7 @@ FORCE:
 $(eval $(call stamp_rule,synth,$(DESIGN_RTL) $(FLOW_DIR)/config.mk $(SDC_FILES),DESIGN=$(DESIGN)))
 $(eval $(call stamp_rule,floorplan,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES),$(FLOORPLAN_ENV)))
 $(eval $(call stamp_rule,grid,$(FLOW_DIR)/grid.tcl,))
-$(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/sram_capture.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))
+$(eval $(call stamp_rule,place,$(FLOW_DIR)/place.tcl $(FLOW_DIR)/sram_capture.tcl $(FLOW_DIR)/sequencer_anchor.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/place_checks.tcl,$(PLACE_ENV)))
 $(eval $(call stamp_rule,repair,$(FLOW_DIR)/repair.tcl $(FLOW_DIR)/rebuffer_strings.tcl $(FLOW_DIR)/tie_sharing.tcl,$(REPAIR_ENV)))
 $(eval $(call stamp_rule,detail,$(FLOW_DIR)/detail.tcl,))
 

@@ -17,6 +17,13 @@ source $::env(FLOW_DIR)/sram_capture.tcl
 place_read_capture $::env(SRAM_HALO)
 block_channel_middles $::env(SRAM_HALO) $::env(CHANNEL_OPEN_ROWS)
 
+# Sequencer beside the FIFO, where both memory pairs lie on one edge
+set anchored [expr {$::env(SEQUENCER_ANCHOR) ne ""}]
+if {$anchored} {
+    source $::env(FLOW_DIR)/sequencer_anchor.tcl
+    anchor_sequencer $::env(SEQUENCER_ANCHOR) $::env(SRAM_HALO)
+}
+
 # Place for timing and routability
 # A target density of 0.60 leaves room for scan, repair buffers and the clock tree around the channel mouths.
 global_placement -timing_driven -routability_driven \
@@ -27,6 +34,9 @@ global_placement -timing_driven -routability_driven \
 source $::env(FLOW_DIR)/scan_chains.tcl
 
 # Legalize, so that the cells leave the memory halos and the check sees legal rows
+if {$anchored} {
+    release_sequencer
+}
 detailed_placement
 release_read_capture
 
