@@ -327,7 +327,7 @@ A freeze delays every later slot of the window by its length, until an input gap
 At LANES = 2 the latency is 26.
 The lanes finish a branch group over two cycles, and a hold register pairs their outputs, so the front takes 13 running cycles to group 0.
 Stage two receives a group every other running cycle, so the back takes 11 running cycles to beat 0.
-These figures are read from the RTL, because the top-level testbench runs only LANES = 4.
+The two-lane testbench measures 26 cycles, and 16.667 MSa/s at the 7.5 ns clock.
 
 
 Backpressure and the freeze
@@ -378,7 +378,7 @@ At a gap of 52 cycles, let window A put all 48 of its stall cycles on its last b
 Window B's first sample arrives 53 cycles after A's TLAST sample, and A's stalls go on freezing the pipeline for another 20 cycles, so B's first 5 or 6 samples queue.
 B's own 48 stall cycles add 12 more, and the FIFO overflows.
 
-At LANES = 2 each frozen cycle adds one eighth of a sample, so the same gap keeps the FIFO at 9 entries or fewer.
+The same obligations hold for the two-lane derivative, whose gap and FIFO occupancy are derived under *Two-lane derivative*.
 
 
 Configuration
@@ -543,8 +543,7 @@ Two lanes would still miss the estimate by more than a third.
 They would also halve the rate to 16.7 MSa/s, below the 33.3 MSa/s that this specification requires, and leave four SRAMs instead of the eight described under *Memories*.
 LANES = 4 therefore stands, and the planned size is corrected to about 54,000 cells, within the sign-off ceiling of 62,000.
 
-The two-lane build is a synthesizable option only.
-You can synthesize it with ``make synth LANES=2``, but the top-level testbench runs LANES = 4 alone, so no two-lane design is simulated at the top level, and its latency and rate above are read from the RTL.
+The two-lane build is released as a macro of its own, the derivative described under *Two-lane derivative*.
 
 
 Floorplan
@@ -645,6 +644,111 @@ Signals and clocks are routed on Metal1 to Metal5.
 The static IR drop must stay within 3% of the supply on each rail, measured from the block's TopMetal1 pins.
 
 
+Two-lane derivative
+-------------------
+
+The derivative iliamna_pc_2l is the LANES = 2 build of the same RTL, hardened as a macro of its own for a receiver that needs half the rate at a smaller outline and power.
+Its top module, in rtl/iliamna_pc_2l.v, instantiates iliamna_pc with LANES = 2 as u_pc and has exactly the ports of the four-lane block.
+Clock, modes, port budgets, arithmetic and every other target of this specification apply unchanged, and its results are the same bits as those of the four-lane block for the same input stream.
+Only their timing differs.
+
+.. list-table:: Derivative against the four-lane block
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Quantity
+     - iliamna_pc
+     - iliamna_pc_2l
+   * - Slot and sender's spacing
+     - 4 cycles
+     - 8 cycles
+   * - Rate at 133.3 MHz
+     - 33.3 MSa/s
+     - 16.7 MSa/s (at least 16.6 required)
+   * - Processing latency
+     - 22 cycles
+     - 26 cycles, constant (at most 28 required)
+   * - SRAMs
+     - 8 (DL0 to DL3, CT0 to CT3)
+     - 4 (DL0, DL1, CT0, CT1)
+   * - Idle gap after TLAST or a packet
+     - 80 cycles
+     - 80 cycles (76 needed at 26 cycles of latency)
+   * - Worst FIFO occupancy within the obligations
+     - 14 entries
+     - 8 entries
+   * - Die
+     - 2127 by 1418 um
+     - 1749 by 1166 um
+
+Both testbenches measure the latency and rate and print them as ``FIGURE latency_cycles`` and ``FIGURE msps``.
+
+**Memories.**
+The two delay-line banks hold 128 samples each, sample n in bank (n/128) mod 2 at address n mod 128.
+The two corner-turn memories hold eight bins each, the delayed bin of branch k in memory k/8 at address {k mod 8, n mod 16}.
+The read-capture registers are placed in the pin channels, as in the four-lane block.
+
+**Idle gap.**
+The slot length does not enter the gap, because a frozen cycle delays every later slot by one cycle at either slot length.
+The last beat of a window leaves at most L + 3 + 48 cycles after the handshake of its TLAST sample, which is 77 cycles at the latency of 26.
+The next beat may arrive in that cycle, since its slot starts in the following cycle, which runs, so the least gap is 76 cycles.
+A packet that directly follows a sample commits at most L + 3 + 48 + 2 - 17 = 62 cycles after its last beat, within the same gap.
+At the latency limit of 28 the least gap would be 78, so the obligation of 80 cycles stays as for the four-lane block, and one sender serves both macros.
+The two-lane testbench's windows run sends its windows at the least gap of 76, with all 48 stall cycles on the last beat of a window, and fails at 75.
+
+**FIFO.**
+At the two-lane slot each frozen cycle adds one eighth of a sample, so 48 stall cycles queue 6 samples.
+With the sample that has just been accepted and one commit marker, the FIFO holds at most 8 entries, and the windows run peaks at 7.
+An empty FIFO fills only after about 130 frozen cycles at the sender's spacing, so the two-lane overflow run freezes the pipeline for 170 cycles and then sends a burst faster than the sender may, with its drops derived from the two-lane timing.
+
+**Floorplan.**
+The outline is fixed from the derivative's first synthesis by the formula under *Floorplan*.
+
+.. list-table:: Die size of the derivative
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - A\ :sub:`cells`
+     - 684,446 um\ :sup:`2`
+     - 43,279 synthesized cells
+   * - A\ :sub:`SRAM`
+     - 385,067 um\ :sup:`2`
+     - 4 x 96,267 um\ :sup:`2`
+   * - A\ :sub:`core`
+     - 1,980,579 um\ :sup:`2`
+     - (684,446 + 385,067) / 0.54
+   * - H
+     - 1,166.00 um
+     - 1,165.74 um, rounded to an even micron
+   * - W
+     - 1,749.00 um
+     - 1.5 H
+   * - Core
+     - 1,728.48 by 1,141.56 um
+     - the die less the margin, snapped to the sites and rows
+   * - Starting utilization
+     - 54.20%
+     - 1,069,513 um\ :sup:`2` over 1,973,164 um\ :sup:`2`
+
+The die area of 2,039,334 um\ :sup:`2` is to join the locked limits as a goal on ``die_area_um2`` at the next review of the limits.
+
+The two pairs lie along the south core edge as facing pairs with a channel of 90 um, DL0 and DL1 in the southwest corner next to the clock pin and the sample stream, and CT0 and CT1 in the southeast corner next to the result stream.
+Each inner strip is placed unmirrored with its pins down, and each outer strip along the core edge is mirrored to face it.
+Corridors of 50 um separate the pairs from the west and east core edges, and the column between the pairs is 222 um wide.
+The logic fills the column and the band above the pairs, with the FIFO and the sequencer at the west edge above the delay-line pair, stage one at the east mouth of the delay-line channel, the lanes at the west mouth of the corner-turn channel, stage two above the corner-turn pair and the output stage with the stall flop at the east edge.
+The sequencer is held beside the FIFO during global placement, because the placer otherwise pulls it between the two pairs' control pins into the column, which lengthens the path from the FIFO's empty flag to stage one by more than a millimetre.
+The stream pins are on the west and east edges in the band above the pairs, the clock pin on the west edge within 50 um of the southwest corner, and the test ports on the south edge in the column.
+
+**Clock, grid and scan.**
+The clock plan is that of the four-lane block, with a trunk from the southwest pin to the centre of the core.
+The farthest sinks are about 2.9 mm of Manhattan distance from the pin, so the same limits of 2.7 ns insertion delay and 0.6 ns skew apply.
+The grid, its layers and the empty TopMetal2 are as in the four-lane block.
+Scan uses the same ports, with eight chains stitched by location, each about 840 flip-flops long.
+
+
 Reference model and test vectors
 --------------------------------
 
@@ -653,7 +757,7 @@ It takes the accepted input beats in stream order and returns the output vectors
 FIFO overflow is a timing effect and is not modelled, so a vector generator that drops a beat does not pass it to the model.
 A dropped commit marker is modelled by not passing its packet.
 
-Vector files in tests/cases/ are generated and committed with their generator:
+Vector files in tests/cases/ (four lanes) and tests/cases/lanes2/ (two lanes) are generated and committed with their generator:
 
 * CASE_in.txt holds one input beat per line, ``GAP TUSER TLAST DATA``, where GAP is the number of idle cycles before the beat (decimal) and DATA has 6 hex digits.
 * CASE_out.txt holds one output beat per line, ``LAST DATA``, where DATA has 36 hex digits with bit 143 first.
