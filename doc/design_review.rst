@@ -6,6 +6,7 @@ Each finding below comes with the case that fails without its fix.
 The specification carries every fix.
 Bench runs are named by their testbench argument (``+test=NAME``, with the seeds 1 to 3 for the backpressure run), and the model test is ``python3 model/test_model.py``.
 Every bench run compares each output beat with the model bit for bit.
+Rows D1 and D2 come from working the two-lane derivative's cases through its plan, and their runs are those of the two-lane testbench.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,13 @@ Every bench run compares each output beat with the model bit for bit.
      - breaks a requirement
      - The gap is derived from the latency limit, the remaining beats, the stall budget and the commit wait, and set to 80 cycles.
      - test=windows (the stall pattern of this case at the 80-cycle gap)
+   * - D1
+     - The two-lane derivative's cell ceiling of 85,000 would let a netlist of 75,000 cells pass the size check, which is 89% starting utilization at the derivative's outline.
+     - risk to sign-off
+     - The ceiling stays at twice the trial synthesis, as for the four-lane block, since synthesis settings alone move the count by half. Growth at the fixed outline is bounded by the outline goal on the die area and by the floorplan check's starting utilization.
+     - Sign-off ``size`` on iliamna_pc_2l and the own floorplan check, which holds the starting utilization at the fixed outline of 1,749 by 1,166 um to 54% (54.20% from 43,279 synthesized cells).
+   * - D2
+     - A four-lane overflow run spaced out to eight cycles drops nothing. With 48 stall cycles at the end of window A and a 52-cycle gap, the FIFO peaks at 10 or 11 entries, so the expected drop and stat_overflow never happen.
+     - risk to sign-off
+     - The two-lane overflow run is derived again from the two-lane timing: a freeze of 170 cycles at the sender's spacing fills the FIFO, and a burst faster than the sender may send overflows it again, with the drops computed by the vector generator's timing model.
+     - Two-lane test=overflow (stat_overflow set in the cycle after the first dropped sample, four samples and one commit marker dropped in the freeze, twelve samples in the burst) and two-lane test=windows (windows at the least gap of 76 cycles with 48 stall cycles each, FIFO peak of 7, no overflow, and a failure at 75 cycles).

@@ -234,6 +234,42 @@ The testbench measures it and prints it as ``FIGURE latency_cycles``.
 At full rate the block accepts one sample and delivers one vector every 4 cycles (33.3 MSa/s at 133.3 MHz), or every 8 cycles at LANES = 2 (16.7 MSa/s).
 
 
+Two-lane derivative
+-------------------
+
+The two-lane macro iliamna_pc_2l has exactly the ports, pin edges, port budgets, packet formats and status flags given above, and it returns the same result bits for the same accepted input stream.
+Only the timing at the ports differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At the ports
+     - iliamna_pc
+     - iliamna_pc_2l
+   * - Least spacing between sample handshakes
+     - 4 cycles
+     - 8 cycles
+   * - Processing latency L (beat 0 visible after the handshake)
+     - 22 cycles
+     - 26 cycles
+   * - Vectors at full rate
+     - one every 4 cycles (33.3 MSa/s)
+     - one every 8 cycles (16.7 MSa/s)
+   * - Result beats at full rate
+     - in every cycle
+     - in four of every eight cycles
+   * - Idle gap after TLAST or a packet
+     - 80 cycles
+     - 80 cycles
+   * - Stall budget per receive window
+     - 48 cycles
+     - 48 cycles
+
+At the two-lane spacing a frozen cycle adds only one eighth of a sample to the FIFO, so within the obligations the FIFO holds at most 8 entries.
+If you send samples to the derivative at the four-lane spacing, its FIFO grows by one sample every 8 cycles, overflows after about 32 such samples, and sets stat_overflow.
+
+
 Where requests meet
 -------------------
 

@@ -13,8 +13,26 @@ MODE_SDCS ?= $(PROJECT_ROOT)/constraints/iliamna_pc.func.sdc $(PROJECT_ROOT)/con
 SDC_SOURCES ?= $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl $(FLOW_DIR)/rebuffer_strings.tcl
 
+# Useful skew of the clock tree: buffers behind the stage-one butterfly gates, and how much earlier the FIFO's
+# read-select registers are clocked (flow/cts.tcl)
+ifeq ($(DESIGN),iliamna_pc_2l)
+CLOCK_SKEW_STAGES ?= 2
+CLOCK_REGISTER_ADVANCE ?= 0.0
+else
+CLOCK_SKEW_STAGES ?= 3
+CLOCK_REGISTER_ADVANCE ?= 0.24
+endif
+CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_REGISTER_ADVANCE)
+
+# Global-route reserve on Metal2 (flow/backend_setup.tcl)
+ifeq ($(DESIGN),iliamna_pc_2l)
+METAL2_RESERVE ?= 0.5
+else
+METAL2_RESERVE ?= 0.65
+endif
+
 # Threads, optionally pinned to a CPU list (taskset -c)
-BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB)
+BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB) METAL2_RESERVE=$(METAL2_RESERVE)
 BACKEND_OPENROAD = $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS)) $(OPENROAD) -exit -no_init \
     -threads $(BACKEND_THREADS)
 
@@ -34,16 +52,16 @@ finish: $(FINAL_FILES) $(STAGE_DIR)/10_final.gds
 gds: $(STAGE_DIR)/10_final.gds
 
 # Content stamps of the back-end stages (stamp_rule comes from flow.mk)
-$(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
-$(eval $(call stamp_rule,global_route,$(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS)))
-$(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS)))
-$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS)))
+$(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) $(CTS_ENV)))
+$(eval $(call stamp_rule,global_route,$(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE)))
+$(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE)))
+$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE)))
 $(eval $(call stamp_rule,finish,$(FLOW_DIR)/finish.tcl $(BACKEND_SETUP),))
 $(eval $(call stamp_rule,gds,$(FLOW_DIR)/stream_gds.py,))
 
 # Clock tree and repair
 $(STAGE_DIR)/7_cts.odb: $(PLACED_ODB) $(STAMP_DIR)/cts.sha
-	$(call run_backend,cts,,$(FLOW_DIR)/cts.tcl)
+	$(call run_backend,cts,$(CTS_ENV),$(FLOW_DIR)/cts.tcl)
 
 # Global routing and repair
 $(STAGE_DIR)/8_global_repair.odb: $(STAGE_DIR)/7_cts.odb $(STAMP_DIR)/global_route.sha

@@ -197,9 +197,11 @@ progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $ga
 # slow corner, with placement estimates as on the extracted layout. Four made these registers
 # the latest sinks, 0.64 ns after the earliest, over the block's skew limit of 0.6 ns; three stay within it,
 # and the read-select registers that launch these paths are clocked one buffer earlier instead (below).
-# The repairs below see the skewed tree.
+# The repairs below see the skewed tree. The derivative's butterfly registers launch its closest paths into the
+# stage-one multipliers (+0.15 ns after the tree with three buffers, against +0.46 ns into them), so it takes
+# two (CLOCK_SKEW_STAGES in the flow settings).
 set skewed_gates {*u_front.u_stage_one.u_gate_butterfly.u_gate*}
-set skew_stages 3
+set skew_stages $::env(CLOCK_SKEW_STAGES)
 set skewed 0
 foreach inst $gates {
     if {![string match $skewed_gates [$inst getName]]} {
@@ -317,8 +319,10 @@ set pad_delay 0.12
 # Clock the input FIFO's read-select registers two buffers earlier
 # They launch the stage-one butterfly paths, the deepest in the block, whose capture edge is delayed above.
 # Their own data inputs kept more than 1.3 ns of setup slack, and they stay later than the earliest sinks.
+# The derivative's smaller tree would put them 0.18 ns before its earliest other sinks and over the skew limit,
+# while its paths from them kept +0.68 ns, so it does not advance them (CLOCK_REGISTER_ADVANCE).
 set advanced_registers {*u_input_fifo.read_select*}
-set register_advance 0.24
+set register_advance $::env(CLOCK_REGISTER_ADVANCE)
 proc group_advance {group} {
     foreach load $group {
         if {[string match $::advanced_registers [[[lindex $load 0] getInst] getName]]} {
