@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 # LEF abstract check
 
-# Usage: python3 scripts/check_lef_abstract.py ABSTRACT.lef FINAL.def FINAL.v
-# The abstract must give the die outline, every port of the netlist as a pin with the shapes, layer and edge that
-# the final DEF gives it, the supplies on TopMetal1 alone, obstructions over the core on Metal1 to TopMetal1, and
-# no shape on TopMetal2, which belongs to the chip.
+# Usage: python3 scripts/check_lef_abstract.py ABSTRACT.lef FINAL.def FINAL.v DESIGN
+# The abstract must name the design's macro, give the die outline, every port of the netlist as a pin with the
+# shapes, layer and edge that the final DEF gives it, the supplies on TopMetal1 alone, obstructions over the core
+# on Metal1 to TopMetal1, and no shape on TopMetal2, which belongs to the chip.
 
 import re
 import sys
@@ -138,7 +138,7 @@ def orient(x, y, orientation):
 
 # Read the die, the rows and the pins of the final DEF
 def read_def(path):
-    layout = {"units": None, "die": None, "rows": [], "pins": {}}
+    layout = {"design": None, "units": None, "die": None, "rows": [], "pins": {}}
     pin_text = []
     in_pins = False
     with open(path) as handle:
@@ -148,6 +148,8 @@ def read_def(path):
                 if stripped.startswith("END PINS"):
                     break
                 pin_text.append(stripped)
+            elif stripped.split()[:1] == ["DESIGN"]:
+                layout["design"] = stripped.split()[1]
             elif stripped.startswith("UNITS DISTANCE MICRONS"):
                 layout["units"] = float(stripped.split()[3])
             elif stripped.startswith("DIEAREA"):
@@ -245,9 +247,9 @@ def edge_of(shape, width, height):
     return edges[0] if len(edges) == 1 else None
 
 
-if len(sys.argv) != 4:
-    fail_now("usage: check_lef_abstract.py ABSTRACT.lef FINAL.def FINAL.v")
-lef_path, def_path, netlist_path = sys.argv[1:]
+if len(sys.argv) != 5:
+    fail_now("usage: check_lef_abstract.py ABSTRACT.lef FINAL.def FINAL.v DESIGN")
+lef_path, def_path, netlist_path, design = sys.argv[1:]
 for path in (lef_path, def_path, netlist_path):
     try:
         open(path).close()
@@ -255,10 +257,14 @@ for path in (lef_path, def_path, netlist_path):
         fail_now(f"cannot read {path}: {error.strerror}")
 macro = read_lef(lef_path)
 layout = read_def(def_path)
-ports = read_ports(netlist_path, macro["name"])
+ports = read_ports(netlist_path, design)
 print(f"check_lef_abstract: {lef_path}: macro {macro['name']}, {len(macro['pins'])} pins, "
       f"{len(macro['obstructions'])} obstruction shapes")
 print(f"check_lef_abstract: {def_path}: {len(layout['pins'])} pins; {netlist_path}: {len(ports)} port bits")
+
+# Names
+check(macro["name"] == design, f"macro named {design} (found {macro['name']})")
+check(layout["design"] == design, f"final DEF of {design} (found {layout['design']})")
 
 # Outline
 die_x0, die_y0, die_x1, die_y1 = layout["die"]

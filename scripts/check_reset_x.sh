@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Reset X check
 
-# Usage: scripts/check_reset_x.sh [--netlist NETLIST | RTL_FILE...]
-# Four-state Icarus simulation from an all-X start: rst_n is held low for the specification's minimum of
-# 4 cycles with the clock running, then the block idles and takes a few beats under toggling m_axis_tready.
+# Usage: scripts/check_reset_x.sh [--design NAME] [--netlist NETLIST | RTL_FILE...]
+# Four-state Icarus simulation of the design (iliamna_pc unless named) from an all-X start: rst_n is held low for
+# the specification's minimum of 4 cycles with the clock running, then the block idles and takes a few beats, one
+# slot apart, under toggling m_axis_tready.
 # It fails if s_axis_tready, m_axis_tvalid, m_axis_tlast, stat_overflow or stat_cfg_error is X or Z in any
 # sample from the assertion of reset on, or if no result beat leaves the block.
 set -u
@@ -22,6 +23,16 @@ fail() {
 mkdir -p "$work" || fail "cannot create $work"
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 [ -f "$cells" ] || fail "missing kit cell models $cells"
+
+# Top and slot length of the design
+top=iliamna_pc
+if [ "${1:-}" = "--design" ]; then
+    [ $# -ge 2 ] || fail "usage: check_reset_x.sh --design NAME ..."
+    top="$2"
+    shift 2
+fi
+facts=$("${PYTHON:-python3}" "$root/scripts/gate_sim.py" "$top" slot_cycles) || fail "cannot read the design $top"
+slot_cycles=$facts
 
 # Pick the design files
 if [ "${1:-}" = "--netlist" ]; then
@@ -46,11 +57,12 @@ else
         [ -f "$file" ] || fail "no source at $file"
     done
 fi
-echo "$tag: $mode simulation of iliamna_pc from $design"
+echo "$tag: $mode simulation of $top, a slot of $slot_cycles cycles, from $design"
 
 # Compile and run
 log="$work/$mode.log"
-iverilog -g2012 -DFUNCTIONAL -I "$root/tests/checks" -o "$work/$mode.vvp" -s reset_x_tb "$root/tests/checks/reset_x_tb.v" $design \
+iverilog -g2012 -DFUNCTIONAL -DDUT_TOP="$top" -P reset_x_tb.BEAT_CYCLES="$slot_cycles" -I "$root/tests/checks" \
+    -o "$work/$mode.vvp" -s reset_x_tb "$root/tests/checks/reset_x_tb.v" $design \
     "$cells" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" $sram_models > "$work/$mode.compile.log" 2>&1
 status=$?
 grep -v "sorry: ifnone" "$work/$mode.compile.log" | grep -i "error" | head -20

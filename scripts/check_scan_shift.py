@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Scan shift check
 
-# Usage: scripts/check_scan_shift.py NETLIST [--report PLACE_LOG] [--work DIR]
+# Usage: scripts/check_scan_shift.py NETLIST [--design NAME] [--report PLACE_LOG] [--work DIR]
 # Traces every chain from scan_in[i] to scan_out[i] through scan flip-flops (SCD to Q), buffers, inverters
 # and lockup latches, then shifts a random pattern through all eight chains at 25 MHz in shift mode
 # (test_mode = 1, scan_en = 1) and compares each scan_out[i] with its scan_in[i] delayed by the traced length.
@@ -98,11 +98,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--report")
-    parser.add_argument("--top", default="iliamna_pc")
+    parser.add_argument("--design", default="iliamna_pc")
     parser.add_argument("--work", default=os.path.join(gate_sim.ROOT, "build/checks/scan"))
     arguments = parser.parse_args()
 
-    netlist = gate_sim.read_netlist(TAG, Netlist, arguments.netlist, arguments.top)
+    netlist = gate_sim.read_netlist(TAG, Netlist, arguments.netlist, arguments.design)
     scan_flops = [instance for instance in netlist.instances if is_scan_flop(instance)]
     gate_sim.progress(TAG, f"{len(netlist.instances)} instances, {len(scan_flops)} scan flip-flops")
 
@@ -141,7 +141,7 @@ def main():
     models = gate_sim.cell_models(TAG, os.path.join(work, "cells"))
     harness = os.path.join(gate_sim.ROOT, "tests/checks/scan_shift_tb.sv")
     sources = [harness, gate_sim.CLOCK_GATE_MODELS, models] + gate_sim.SRAM_MODELS + [arguments.netlist]
-    binary = gate_sim.verilate(TAG, work, "scan_shift_tb", sources)
+    binary = gate_sim.verilate(TAG, work, "scan_shift_tb", sources, defines=[f"DUT_TOP={arguments.design}"])
     plusargs = [f"+period_ns={PERIOD_NS}"]
     for chain in range(CHAINS):
         plusargs += [f"+length{chain}={lengths[chain]}", f"+invert{chain}={inversions[chain]}"]

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # Stall response check
 
-# Usage: scripts/check_stall_response.py NETLIST [--cycles N] [--seed S] [--work DIR]
+# Usage: scripts/check_stall_response.py NETLIST [--design NAME] [--cycles N] [--seed S] [--work DIR]
 # Runs traffic with random TREADY on a gate-level netlist (Verilator, cells from the kit's Liberty) and checks
 # that in every cycle after a beat waited (m_axis_tvalid = 1, m_axis_tready = 0) every pipeline register
-# holds its value and every SRAM's A_MEN and B_MEN is low.
+# holds its value and every SRAM's A_MEN and B_MEN is low. Samples arrive one slot or more apart, and the netlist
+# must hold the design's two SRAMs per lane.
 
 import argparse
 import fnmatch
@@ -40,11 +41,13 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--cycles", type=int, default=4000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--top", default="iliamna_pc")
+    parser.add_argument("--design", default="iliamna_pc")
     parser.add_argument("--work", default=os.path.join(gate_sim.ROOT, "build/checks/stall"))
     arguments = parser.parse_args()
 
-    netlist = gate_sim.read_netlist(TAG, Netlist, arguments.netlist, arguments.top)
+    design = gate_sim.Design(arguments.design)
+    gate_sim.progress(TAG, design.summary())
+    netlist = gate_sim.read_netlist(TAG, Netlist, arguments.netlist, design.name)
 
     # Sort the flip-flops into watched and excluded
     watched = []
@@ -66,8 +69,8 @@ def main():
         gate_sim.progress(TAG, f"excluded {excluded[pattern]:5d} matching {pattern}: {reason}")
     if not watched:
         raise gate_sim.CheckError("no pipeline register found")
-    if not memories:
-        raise gate_sim.CheckError("no SRAM found")
+    if len(memories) != design.srams:
+        raise gate_sim.CheckError(f"{len(memories)} SRAMs in the netlist, {design.srams} in the design")
 
     # Write the watch lists for the harness
     work = arguments.work
@@ -91,10 +94,11 @@ def main():
     models = gate_sim.cell_models(TAG, os.path.join(work, "cells"))
     harness = os.path.join(gate_sim.ROOT, "tests/checks/stall_response_tb.sv")
     sources = [harness, gate_sim.CLOCK_GATE_MODELS, models] + gate_sim.SRAM_MODELS + [arguments.netlist]
-    binary = gate_sim.verilate(TAG, work, "stall_response_tb", sources, extra=[f"-I{work}"])
+    binary = gate_sim.verilate(TAG, work, "stall_response_tb", sources, defines=[f"DUT_TOP={design.name}"],
+                               extra=[f"-I{work}"])
     gate_sim.progress(TAG, f"running {arguments.cycles} cycles")
-    gate_sim.run_harness(binary, "stall_response_tb", [f"+cycles={arguments.cycles}", f"+seed={arguments.seed}"],
-                         "stall")
+    gate_sim.run_harness(binary, "stall_response_tb", [f"+cycles={arguments.cycles}", f"+seed={arguments.seed}",
+                                                       f"+slot={design.slot_cycles}"], "stall")
 
 
 if __name__ == "__main__":

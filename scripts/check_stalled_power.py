@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # Stalled power check
 
-# Usage: scripts/check_stalled_power.py NETLIST [--spef SPEF] [--stage final|placed|synth] [--work DIR]
-# Runs the testbench's sustained workload (+test=workload) on the netlist with Verilator and dumps the block's
-# nets, cuts the dump at the full-load and stalled windows that the testbench prints (FIGURE load_start_ns,
-# load_end_ns, stall_start_ns, stall_end_ns), and reports standard-cell power (macros excluded) of each window
-# with OpenSTA at the slow corner, which is judged, and at the typical corner beside it. The stalled figure must
-# be at most 15% of the full-load one. Without SPEF the result is an estimate and is reported as one.
+# Usage: scripts/check_stalled_power.py NETLIST [--design NAME] [--spef SPEF] [--stage final|placed|synth] [--work DIR]
+# Runs the sustained workload (+test=workload) of the design's own testbench on the netlist with Verilator and
+# dumps the block's nets, cuts the dump at the full-load and stalled windows that the testbench prints
+# (FIGURE load_start_ns, load_end_ns, stall_start_ns, stall_end_ns), and reports standard-cell power (macros
+# excluded) of each window with OpenSTA at the slow corner, which is judged, and at the typical corner beside it.
+# The stalled figure must be at most 15% of the full-load one. Without SPEF the result is an estimate and is
+# reported as one. The sample handshakes in the dump must be at least one slot of the design apart, which is the
+# sender's obligation.
 
 import argparse
 import os
@@ -16,6 +18,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from gate_netlist import Netlist  # noqa: E402
 import gate_sim  # noqa: E402
 
 TAG = "check_stalled_power"
@@ -31,6 +34,7 @@ CORNERS = {
 }
 WINDOWS = {"load": ("load_start_ns", "load_end_ns"), "stall": ("stall_start_ns", "stall_end_ns")}
 SCOPE = "power_dump/bench/dut"
+STREAM_PORTS = ("clk", "s_axis_tvalid", "s_axis_tready", "s_axis_tuser")
 
 
 def read_figures(lines):
@@ -45,14 +49,21 @@ def read_figures(lines):
     return figures
 
 
-# Run the workload and keep its figures
-def run_workload(arguments, work):
+# Run the workload of the design's testbench and keep its figures
+def run_workload(arguments, design, work):
+    if not design.bench_top or not design.bench_files:
+        raise gate_sim.CheckError(f"no description of {design.name} names its testbench")
+    for path in design.bench_files:
+        if not os.path.isfile(path):
+            raise gate_sim.CheckError(f"missing testbench file {path}")
+    gate_sim.progress(TAG, f"testbench {design.bench_top} from {' '.join(design.bench_files)}")
     models = gate_sim.cell_models(TAG, os.path.join(work, "cells"))
-    sources = [os.path.join(gate_sim.ROOT, "tests/checks/power_dump.sv"),
-               os.path.join(gate_sim.ROOT, "tb/iliamna_pc_tb.sv"),
-               gate_sim.CLOCK_GATE_MODELS, models] + gate_sim.SRAM_MODELS + [arguments.netlist]
+    sources = [os.path.join(gate_sim.ROOT, "tests/checks/power_dump.sv")] + design.bench_files \
+        + [gate_sim.CLOCK_GATE_MODELS, models] + gate_sim.SRAM_MODELS + [arguments.netlist]
     binary = gate_sim.verilate(TAG, os.path.join(work, "bench"), "power_dump", sources,
-                               extra=["--trace", "--trace-underscore", "--trace-depth", "3"])
+                               defines=[f"BENCH_TOP={design.bench_top}"],
+                               extra=["--trace", "--trace-underscore", "--trace-depth", "3"]
+                               + [f"-I{folder}" for folder in design.bench_includes])
     vcd = os.path.join(work, "workload.vcd")
     gate_sim.progress(TAG, "running the workload with the dump on")
     result = subprocess.run([binary, "+test=workload", "+period_ns=7.5", f"+vcd={vcd}"], cwd=gate_sim.ROOT,
@@ -69,7 +80,26 @@ def run_workload(arguments, work):
     return vcd, read_figures(lines)
 
 
-# Cut one dump into a file for each window, each starting with the full state at its start
+# Codes of the block's clock and input handshake in the dump header
+def stream_codes(header, vcd):
+    scopes = []
+    codes = {}
+    for line in header:
+        fields = line.split()
+        if fields[:1] == ["$scope"] and len(fields) >= 3:
+            scopes.append(fields[2])
+        elif fields[:1] == ["$upscope"] and scopes:
+            scopes.pop()
+        elif fields[:1] == ["$var"] and len(fields) >= 5 and scopes[-1:] == ["dut"] and fields[4] in STREAM_PORTS:
+            codes[fields[4]] = fields[3]
+    missing = [port for port in STREAM_PORTS if port not in codes]
+    if missing:
+        raise gate_sim.CheckError(f"{vcd} has no {', '.join(missing)} in the scope dut")
+    return codes
+
+
+# Cut one dump into a file for each window, each starting with the full state at its start, and note the rising
+# clock edge of every sample handshake
 def cut_windows(vcd, windows, work):
     gate_sim.progress(TAG, f"cutting {vcd} ({os.path.getsize(vcd) / 1e6:.0f} MB) into windows")
     header = []
@@ -91,6 +121,12 @@ def cut_windows(vcd, windows, work):
         bounds = {name: (round(start / unit_ns), round(end / unit_ns)) for name, (start, end) in windows.items()}
         state = {name: "before" for name in windows}
         time = 0
+        codes = stream_codes(header, vcd)
+        clock_code = codes["clk"]
+        handshake_codes = [codes["s_axis_tvalid"], codes["s_axis_tready"], codes["s_axis_tuser"]]
+        before_edge = None
+        edges = 0
+        handshakes = []
 
         def open_window(name):
             path = os.path.join(work, f"{name}.vcd")
@@ -106,6 +142,7 @@ def cut_windows(vcd, windows, work):
         for line in source:
             if line.startswith("#"):
                 time = int(line[1:])
+                before_edge = [values.get(code) for code in handshake_codes]
                 for name, (start, end) in bounds.items():
                     if state[name] == "before" and time > start:
                         open_window(name)
@@ -123,6 +160,12 @@ def cut_windows(vcd, windows, work):
                 value, code = text.split()
             else:
                 value, code = text[0], text[1:]
+
+            # Inputs change half a cycle before the edge that takes them, so the values from before the edge count
+            if code == clock_code and value == "1" and values.get(code) == "0":
+                edges += 1
+                if before_edge == ["1", "1", "0"]:
+                    handshakes.append((edges, time * unit_ns))
             values[code] = value
             for name in windows:
                 if state[name] == "open":
@@ -135,7 +178,22 @@ def cut_windows(vcd, windows, work):
             state[name] = "done"
         if state[name] != "done":
             raise gate_sim.CheckError(f"the dump does not cover the {name} window")
-    return {name: outputs[name][1] for name in windows}
+    return {name: outputs[name][1] for name in windows}, handshakes
+
+
+# Sample handshakes must keep the sender's spacing of one slot
+def check_spacing(handshakes, windows, slot_cycles):
+    if len(handshakes) < 2:
+        raise gate_sim.CheckError(f"the dump holds {len(handshakes)} sample handshakes")
+    spacing, edge_ns = min((later[0] - earlier[0], later[1]) for earlier, later in zip(handshakes, handshakes[1:]))
+    start, end = windows["load"]
+    in_load = [edge for edge, edge_time in handshakes if start <= edge_time <= end]
+    load_rate = (in_load[-1] - in_load[0]) / (len(in_load) - 1) if len(in_load) > 1 else float("nan")
+    gate_sim.progress(TAG, f"{len(handshakes)} sample handshakes, at least {spacing} cycles apart; "
+                      f"{len(in_load)} in the load window, one every {load_rate:.2f} cycles")
+    if spacing < slot_cycles:
+        raise gate_sim.CheckError(f"two samples were taken {spacing} cycles apart (at {edge_ns:.1f} ns), closer than "
+                                  f"the slot of {slot_cycles} cycles that the sender must keep")
 
 
 # Standard-cell and macro power of one window at one corner
@@ -148,7 +206,7 @@ def window_power(arguments, work, corner, window, vcd):
         "POWER_SPEF": arguments.spef or "",
         "POWER_VCD": vcd,
         "POWER_SCOPE": SCOPE,
-        "POWER_TOP": arguments.top,
+        "POWER_TOP": arguments.design,
     })
     log = os.path.join(work, f"power_{corner}_{window}.log")
     gate_sim.progress(TAG, f"power of the {window} window at the {corner} corner")
@@ -185,7 +243,7 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--stage", choices=["final", "placed", "synth"], default="synth")
     parser.add_argument("--sdc", default=os.path.join(gate_sim.ROOT, "constraints/iliamna_pc.func.sdc"))
-    parser.add_argument("--top", default="iliamna_pc")
+    parser.add_argument("--design", default="iliamna_pc")
     parser.add_argument("--work", default=os.path.join(gate_sim.ROOT, "build/checks/power"))
     parser.add_argument("--vcd", help="reuse this dump of an earlier workload run on the same netlist")
     parser.add_argument("--log", help="that run's log, with its FIGURE lines")
@@ -199,6 +257,9 @@ def main():
             if not os.path.isfile(path):
                 raise gate_sim.CheckError(f"missing kit file {path}")
     estimate = not (arguments.stage == "final" and arguments.spef)
+    design = gate_sim.Design(arguments.design)
+    gate_sim.progress(TAG, design.summary())
+    gate_sim.read_netlist(TAG, Netlist, arguments.netlist, design.name)
     work = arguments.work
     os.makedirs(work, exist_ok=True)
     gate_sim.progress(TAG, f"{arguments.stage} netlist {arguments.netlist}, "
@@ -214,11 +275,12 @@ def main():
             raise gate_sim.CheckError(f"{arguments.log} is not a passing workload run")
         figures = read_figures(lines)
     else:
-        vcd, figures = run_workload(arguments, work)
+        vcd, figures = run_workload(arguments, design, work)
     windows = {name: (figures[start], figures[end]) for name, (start, end) in WINDOWS.items()}
     for name, (start, end) in windows.items():
         gate_sim.progress(TAG, f"{name} window {start:.1f} to {end:.1f} ns ({(end - start) / 7.5:.0f} cycles)")
-    window_files = cut_windows(vcd, windows, work)
+    window_files, handshakes = cut_windows(vcd, windows, work)
+    check_spacing(handshakes, windows, design.slot_cycles)
 
     # Power of each window at each corner
     results = {}

@@ -1,9 +1,9 @@
 # Timing model check against flat timing
 
 # Usage: MODEL_CHECK_CORNER=slow|fast sta -no_init -exit scripts/check_timing_model.tcl
-# The environment names the model, the final netlist, its SPEF, the mode's SDC and a work folder, and gives the
-# corner's cell libraries as SLOW_LIB_FILES or FAST_LIB_FILES (see check-views in flow/views.mk). The flat timing
-# runs in a child session of its own.
+# The environment names the design, the model, the final netlist, its SPEF, the mode's SDC and a work folder, and
+# gives the corner's cell libraries as SLOW_LIB_FILES or FAST_LIB_FILES (see check-views in flow/views.mk). The flat
+# timing runs in a child session of its own.
 
 set corner $::env(MODEL_CHECK_CORNER)
 set libraries_variable [string toupper $corner]_LIB_FILES
@@ -11,7 +11,6 @@ set role [expr {[info exists ::env(MODEL_CHECK_ROLE)] ? $::env(MODEL_CHECK_ROLE)
 set work $::env(MODEL_CHECK_WORK)
 set limit_ps [expr {[info exists ::env(MODEL_CHECK_LIMIT_PS)] ? $::env(MODEL_CHECK_LIMIT_PS) : 10.0}]
 set flat_results $work/flat_$corner.txt
-set design iliamna_pc
 
 proc fail {message} {
     puts "check_timing_model: $message"
@@ -23,6 +22,10 @@ proc progress {message} {
     puts "check_timing_model: $::role $::corner: $message"
 }
 
+if {![info exists ::env(MODEL_CHECK_DESIGN)]} {
+    fail "MODEL_CHECK_DESIGN is not set"
+}
+set design $::env(MODEL_CHECK_DESIGN)
 foreach variable [list MODEL_CHECK_SDC MODEL_CHECK_MODEL MODEL_CHECK_NETLIST MODEL_CHECK_SPEF $libraries_variable] {
     if {![info exists ::env($variable)]} {
         fail "$variable is not set"

@@ -175,6 +175,21 @@ foreach pin $sinks {
         incr macro_count
     }
 }
+
+# Count every SRAM clock pin of the design, so that one left off the tree fails rather than drops out of the skew
+set memory_clock_pins 0
+foreach cell [get_cells -filter "is_memory" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} {
+            incr memory_clock_pins
+        }
+    }
+}
+if {$macro_count != $memory_clock_pins} {
+    puts "CLOCK $macro_count of the $memory_clock_pins SRAM clock pins are behind clk"
+    set failed 1
+}
+
 set skew [expr {$latest - $earliest}]
 puts [format "CLOCK latest   %.3f ns at %s" $latest $latest_pin]
 puts [format "CLOCK earliest %.3f ns at %s" $earliest $earliest_pin]

@@ -177,16 +177,24 @@ class Netlist:
             seen += 1
         return bit
 
-    # Drivers and loads of every bit
+    # Drivers and loads of every bit, and the bits that an input port or a second output also drives
     def _index(self):
         self.loads = {}
         self.drivers = {}
+        self.conflicts = []
+        inputs = set()
+        for name, (direction, width) in self.ports.items():
+            if direction == "input":
+                bits = [f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)] if width else [name]
+                inputs.update(self.resolve(bit) for bit in bits)
         for instance in self.instances:
             for pin, bits in instance.pins.items():
                 if len(bits) != 1:
                     continue
                 bit = self.resolve(bits[0])
                 if pin in OUTPUT_PINS:
+                    if bit in self.drivers or bit in inputs:
+                        self.conflicts.append(bit)
                     self.drivers[bit] = (instance, pin)
                 else:
                     self.loads.setdefault(bit, []).append((instance, pin))

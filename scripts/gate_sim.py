@@ -1,6 +1,8 @@
 # Gate-level simulation helpers
 
+import json
 import os
+import re
 import subprocess
 import sys
 
@@ -17,6 +19,60 @@ THREADS = "4"
 
 class CheckError(Exception):
     pass
+
+
+class Design:
+    """Top, lane count and bench of a design, read from its RTL and its description."""
+
+    def __init__(self, name):
+        self.name = name
+        self.lanes, self.prefix = self._lanes()
+        if self.lanes not in (2, 4):
+            raise CheckError(f"{name} has {self.lanes} lanes, where 4 and 2 are legal")
+        self.srams = 2 * self.lanes
+        self.slot_cycles = 16 // self.lanes
+        self.bench_top, self.bench_files, self.bench_includes = self._bench()
+
+    # Find the module in rtl/ and its LANES, its own or the one it gives the core it wraps
+    def _lanes(self):
+        rtl = os.path.join(ROOT, "rtl")
+        for file_name in sorted(os.listdir(rtl)):
+            if not file_name.endswith(".v"):
+                continue
+            with open(os.path.join(rtl, file_name)) as handle:
+                text = re.sub(r"//[^\n]*", "", handle.read())
+            match = re.search(rf"\bmodule\s+{re.escape(self.name)}\b(.*?)\bendmodule\b", text, re.DOTALL)
+            if not match:
+                continue
+            body = match.group(1)
+            own = re.search(r"\bparameter\s+LANES\s*=\s*(\d+)", body)
+            if own:
+                return int(own.group(1)), ""
+            wrapped = re.search(r"\b\w+\s*#\s*\(\s*\.LANES\s*\(\s*(\d+)\s*\)\s*\)\s*(\w+)\s*\(", body)
+            if wrapped:
+                return int(wrapped.group(1)), wrapped.group(2) + "."
+            raise CheckError(f"module {self.name} in rtl/{file_name} neither has nor sets LANES")
+        raise CheckError(f"no module {self.name} in {rtl}")
+
+    # Bench of the design description whose top is this design, with the folders its includes come from
+    def _bench(self):
+        candidates = [os.path.join(ROOT, "design.json"), os.path.join(ROOT, "designs", f"{self.name}.json")]
+        for path in candidates:
+            if not os.path.isfile(path):
+                continue
+            with open(path) as handle:
+                description = json.load(handle)
+            if description.get("top") == self.name:
+                bench = description.get("bench", {})
+                files = [os.path.join(ROOT, file) for file in bench.get("files", [])]
+                folders = [os.path.join(ROOT, folder) for folder in bench.get("inc", [])]
+                folders += sorted({os.path.dirname(file) for file in files} - set(folders))
+                return bench.get("top"), files, folders
+        return None, [], []
+
+    def summary(self):
+        return (f"{self.name}: {self.lanes} lanes, {self.srams} SRAMs, a slot of {self.slot_cycles} cycles"
+                + (f", core instance {self.prefix[:-1]}" if self.prefix else ""))
 
 
 def progress(tag, message):
@@ -39,7 +95,13 @@ def read_netlist(tag, reader, path, top):
     if not os.path.isfile(path):
         raise CheckError(f"no netlist at {path}")
     progress(tag, f"reading {path}")
-    return reader(path, top)
+    netlist = reader(path, top)
+
+    # A net with two drivers would let the simulation pick one, so the netlist is refused
+    if netlist.conflicts:
+        raise CheckError(f"{len(netlist.conflicts)} nets of {path} have more than one driver, "
+                         f"for example {sorted(set(netlist.conflicts))[:4]}")
+    return netlist
 
 
 def run(tag, command, log_path, cwd=None):
@@ -92,3 +154,13 @@ def run_harness(binary, harness_top, plusargs, what):
     lines = [line.strip() for line in result.stdout.splitlines()]
     if result.returncode != 0 or f"{harness_top}: PASS" not in lines:
         raise CheckError(f"the {what} simulation did not pass")
+
+
+# Print facts of a design for the shell checks: gate_sim.py DESIGN FIELD...
+if __name__ == "__main__":
+    try:
+        facts = Design(sys.argv[1])
+        print(" ".join(str(getattr(facts, field)) for field in sys.argv[2:]))
+    except (CheckError, IndexError, AttributeError) as error:
+        print(f"gate_sim: {error}", file=sys.stderr)
+        sys.exit(1)

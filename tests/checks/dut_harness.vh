@@ -1,8 +1,9 @@
 // Design under test of the check harnesses
 
-// Included inside a harness module: a signal for each port of iliamna_pc, named as the port, and the design
-// connected to them. Each harness drives every input from time 0, the constant ones included, and may start
-// from the idle inputs below.
+// Included inside a harness module: a signal for each port of the design, named as the port, and the design
+// connected to them. The compile defines DUT_TOP as the design's top module (iliamna_pc or iliamna_pc_2l, which
+// share their ports). Each harness drives every input from time 0, the constant ones included, and may start from
+// the idle inputs below.
 
     reg          clk;
     reg          rst_n;
@@ -22,7 +23,7 @@
     reg  [7:0]   scan_in;
     wire [7:0]   scan_out;
 
-    iliamna_pc dut (
+    `DUT_TOP dut (
         .clk(clk),
         .rst_n(rst_n),
         .s_axis_tdata(s_axis_tdata),

@@ -4,7 +4,8 @@
 
 module power_dump;
 
-    iliamna_pc_tb bench ();
+    // BENCH_TOP is the design's testbench, defined by the compile
+    `BENCH_TOP bench ();
 
     // Dump the block's nets, not the cells' insides
     initial begin

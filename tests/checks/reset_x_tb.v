@@ -8,6 +8,7 @@ module reset_x_tb;
     parameter integer RESET_CYCLES = 4;
     parameter integer IDLE_CYCLES = 40;
     parameter integer BEATS = 8;
+    parameter integer BEAT_CYCLES = 4;
     parameter integer DRAIN_CYCLES = 80;
 
     `include "dut_harness.vh"
@@ -58,7 +59,7 @@ module reset_x_tb;
         end
     end
 
-    // Present one sample beat and wait for its handshake
+    // Present one sample beat, wait for its handshake, and keep the sender's spacing
     task send_beat;
         input [23:0] data;
         input        last;
@@ -73,7 +74,7 @@ module reset_x_tb;
             @(negedge clk);
             s_axis_tvalid = 1'b0;
             s_axis_tlast = 1'b0;
-            repeat (2) begin
+            repeat (BEAT_CYCLES - 1) begin
                 @(posedge clk);
                 cycle = cycle + 1;
             end
@@ -110,7 +111,8 @@ module reset_x_tb;
             @(posedge clk);
             cycle = cycle + 1;
         end
-        $display("reset_x_tb: %0d idle cycles done, sending %0d beats", IDLE_CYCLES, BEATS);
+        $display("reset_x_tb: %0d idle cycles done, sending %0d beats %0d cycles apart",
+                 IDLE_CYCLES, BEATS, BEAT_CYCLES);
 
         // A few sample beats, the last with TLAST, while the detector toggles its ready
         for (index = 0; index < BEATS; index = index + 1) begin

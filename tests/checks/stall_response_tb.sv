@@ -16,6 +16,7 @@ module stall_response_tb;
     real period_ns;
     int cycles;
     int seed;
+    int slot_cycles;
     int unsigned state;
 
     function automatic int unsigned next_random();
@@ -29,9 +30,14 @@ module stall_response_tb;
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
         if (!$value$plusargs("cycles=%d", cycles)) cycles = 4000;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("slot=%d", slot_cycles)) begin
+            $display("stall_response_tb: no +slot, the design's slot length in cycles");
+            $display("stall_response_tb: FAIL");
+            $finish;
+        end
         state = 32'h6a09e667 ^ (seed * 32'h01000193);
-        $display("stall_response_tb: %0d registers and %0d memories watched, %0d cycles, seed %0d",
-                 WATCHED, MEMORIES, cycles, seed);
+        $display("stall_response_tb: %0d registers and %0d memories watched, %0d cycles, seed %0d, slot of %0d cycles",
+                 WATCHED, MEMORIES, cycles, seed, slot_cycles);
     end
 
     initial begin
@@ -131,7 +137,7 @@ module stall_response_tb;
             m_axis_tready = ready_level;
             waited = m_axis_tvalid && !m_axis_tready;
 
-            // Input beats: samples every four to nine cycles, one configuration packet in the middle
+            // Input beats: samples one slot and up to five more cycles apart, one configuration packet in the middle
             s_axis_tvalid = 1'b0;
             s_axis_tuser = 1'b0;
             s_axis_tlast = 1'b0;
@@ -150,7 +156,7 @@ module stall_response_tb;
                 s_axis_tdata = next_random();
                 s_axis_tlast = (sample_index % 37) == 36;
                 sample_index++;
-                gap_left = 3 + next_random() % 6;
+                gap_left = slot_cycles - 1 + next_random() % 6;
             end
         end
 
