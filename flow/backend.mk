@@ -24,15 +24,17 @@ CLOCK_REGISTER_ADVANCE ?= 0.24
 endif
 CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_REGISTER_ADVANCE)
 
-# Global-route reserve on Metal2 (flow/backend_setup.tcl)
+# Global-route reserves on Metal2 and Metal3 (flow/backend_setup.tcl)
 ifeq ($(DESIGN),iliamna_pc_2l)
 METAL2_RESERVE ?= 0.5
+METAL3_RESERVE ?= 0.4
 else
 METAL2_RESERVE ?= 0.65
+METAL3_RESERVE ?= 0.5
 endif
 
 # Threads, optionally pinned to a CPU list (taskset -c)
-BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB) METAL2_RESERVE=$(METAL2_RESERVE)
+BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)
 BACKEND_OPENROAD = $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS)) $(OPENROAD) -exit -no_init \
     -threads $(BACKEND_THREADS)
 
@@ -53,9 +55,9 @@ gds: $(STAGE_DIR)/10_final.gds
 
 # Content stamps of the back-end stages (stamp_rule comes from flow.mk)
 $(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) $(CTS_ENV)))
-$(eval $(call stamp_rule,global_route,$(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE)))
-$(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE)))
-$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE)))
+$(eval $(call stamp_rule,global_route,$(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)))
+$(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)))
+$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)))
 $(eval $(call stamp_rule,finish,$(FLOW_DIR)/finish.tcl $(BACKEND_SETUP),))
 $(eval $(call stamp_rule,gds,$(FLOW_DIR)/stream_gds.py,))
 

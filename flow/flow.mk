@@ -61,14 +61,22 @@ FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=C
     SYNCHRONIZER_PATTERN="$(SYNCHRONIZER_PATTERN)"
 
 # Placement
-# The derivative holds its sequencer beside the FIFO during global placement (flow/sequencer_anchor.tcl).
+# The derivative holds its sequencer beside the FIFO during global placement (flow/sequencer_anchor.tcl) and
+# keeps cells out of the corridors at the core edges beside its two pairs (flow/sram_capture.tcl).
+# Its pin channels keep only the two rows of read-capture registers open on each side, since lane logic in the
+# third row, wired to cells above the inner strip, detoured around the strip at global route.
 ifeq ($(DESIGN),iliamna_pc_2l)
 SEQUENCER_ANCHOR ?= *u_sequencer.*
+BLOCKED_CORRIDOR ?= *delay_line* *corner_turn*
+CHANNEL_OPEN_ROWS ?= 2
 else
 SEQUENCER_ANCHOR ?=
+BLOCKED_CORRIDOR ?=
+CHANNEL_OPEN_ROWS ?= 3
 endif
-PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO) CHANNEL_OPEN_ROWS=3 \
-    SEQUENCER_ANCHOR="$(SEQUENCER_ANCHOR)"
+PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO) \
+    CHANNEL_OPEN_ROWS=$(CHANNEL_OPEN_ROWS) \
+    SEQUENCER_ANCHOR="$(SEQUENCER_ANCHOR)" BLOCKED_CORRIDOR="$(BLOCKED_CORRIDOR)"
 
 # Repair
 REPAIR_ENV = SETUP_SLACK_MARGIN=0.3 HOLD_SLACK_MARGIN=0.03 \

@@ -177,3 +177,51 @@ proc block_channel_middles {halo_um open_rows} {
         error "no pin channel found between facing memories"
     }
 }
+
+# Keep cells out of the corridor on the outer side of a memory pair
+# Each of the derivative's channels opens into the column between the pairs and into a 50 um corridor at the
+# core edge. The placer filled both corridors: 253 cells beside the delay-line channel, among them 98 of its
+# tap registers, and in the corner-turn corridor each lane's imaginary bins, whose real bins went to the column,
+# so lane paths crossed the channel twice (-1.06 ns at global route). The delay-line corridor also carries
+# every wire into its channel from the FIFO above it, and its routes then detoured around the pair (wires of
+# 400 fF on the routed layout). The corridor is blocked over the pair's full height and halo, except up to
+# 20 um above a pin on its edge, where the clock pin's first trunk buffer stands.
+proc block_outer_corridor {patterns halo_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set core [$block getCoreArea]
+    foreach pattern $patterns {
+        set boxes [lmap inst [$block getInsts] {
+            expr {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]] ? [$inst getBBox] : [continue]}
+        }]
+        if {[llength $boxes] < 2} {
+            error "[llength $boxes] memories match $pattern; expected a pair"
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        set y0 [$core yMin]
+        set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $halo}]
+        if {[$core xMax] - $x1 < $x0 - [$core xMin]} {
+            set left [expr {$x1 + $halo}]
+            set right [$core xMax]
+        } else {
+            set left [$core xMin]
+            set right [expr {$x0 - $halo}]
+        }
+        foreach bterm [$block getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set pin [$bpin getBBox]
+                set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                set outside [expr {$left == [$core xMin] ? [$pin xMax] <= $left : [$pin xMin] >= $right}]
+                if {$outside && $pin_y >= $y0 && $pin_y < $y1} {
+                    set y0 [expr {max($y0, $pin_y + round(20.0 * $dbu))}]
+                }
+            }
+        }
+        odb::dbBlockage_create $block $left $y0 $right $y1
+        puts [format "CORRIDOR blocked beside %s: x %.2f to %.2f um, y %.2f to %.2f um" $pattern \
+            [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] \
+            [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    }
+}

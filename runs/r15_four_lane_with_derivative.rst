@@ -1,0 +1,51 @@
+Four-lane block with the derivative's changes, from a clean checkout
+====================================================================
+
+A clean checkout of commit ``de6e58f``, which adds the two-lane derivative's top, design
+file, sign-off configuration, testbench, flow selection and sequencer anchor, ran ``make
+signoff SIGNOFF_FLAGS=--record`` for the four-lane block at eight threads, with an empty
+home folder.
+
+Layout
+------
+
+The four-lane synthesis netlist equals release 1.2's apart from the source paths in its
+attributes, and the final DEF (``10_final.def``) is byte-identical to that of run
+"Release 1.2 run from a clean checkout". The final netlist differs only in those paths,
+and the SPEF files only in their date line. Every setting that the derivative changed
+(die height, sequencer anchor, corridor blockage, clock-tree skew, Metal2 reserve) is
+taken from the design's own branch of the flow settings, and the four-lane branch keeps
+the release 1.2 values.
+
+Sign-off
+--------
+
+SIGNOFF PASS with 29 checks (lock, frozen, levels, faults and record not applicable in
+the clone). The figures equal release 1.2's:
+
+============================ ==============
+Figure                       Value
+============================ ==============
+setup, func, slow            +0.039 ns
+hold, func, fast             +0.040 ns
+clock skew (registers)       0.501 ns
+port skew                    0.146 ns
+IR drop                      0.070% (0.83 mV)
+power                        162.2 mW
+latency, rate                22 cycles, 33.333 MSa/s
+============================ ==============
+
+Own checks
+----------
+
+Every own check passed except ``check-power``, which failed:
+
+::
+
+    %Error: tb/iliamna_pc_tb.sv:9:14: Cannot find include file: 'iliamna_pc_bench.svh'
+
+The testbench body had moved into ``tb/iliamna_pc_bench.svh`` in that commit, and the
+stalled-power check compiled the testbench without its folder on the include path.
+Commit ``c973028`` reads the bench's files and include folders from the design file, and
+the check then passed on release 1.2's final netlist (5.8% at the slow corner). The run
+is recorded as failed; the four-lane block is signed off again at the release commit.
