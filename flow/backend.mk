@@ -27,7 +27,7 @@ CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_
 # Global-route reserves on Metal2 and Metal3 (flow/backend_setup.tcl)
 ifeq ($(DESIGN),iliamna_pc_2l)
 METAL2_RESERVE ?= 0.5
-METAL3_RESERVE ?= 0.4
+METAL3_RESERVE ?= 0.5
 else
 METAL2_RESERVE ?= 0.65
 METAL3_RESERVE ?= 0.5

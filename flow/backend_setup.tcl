@@ -56,9 +56,9 @@ proc report_corner_slack {label} {
 
 # Routing layers and reserves of the global route, the routing session and the ECO
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve. Nothing routes above Metal5.
-# The derivative keeps less on Metal2 and Metal3 (METAL2_RESERVE, METAL3_RESERVE): its corridors and pin
-# channel mouths carry every wire into both channels, 0.65 on Metal2 left them 169 overflows short on Metal4,
-# and the global route after each repair still needed extra rounds to remove overflow, with detours of 1 mm.
+# The derivative keeps less on Metal2 (METAL2_RESERVE): its corridors beside the south pairs carry every
+# vertical wire into both pin channels, and 0.65 left them 169 overflows short on Metal4. METAL3_RESERVE is the
+# same for both designs.
 proc set_routing_reserves {} {
     set_routing_layers -signal Metal2-Metal5 -clock $::clock_layers
     set_global_routing_layer_adjustment Metal2 $::env(METAL2_RESERVE)

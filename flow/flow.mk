@@ -62,13 +62,13 @@ FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=C
 
 # Placement
 # The derivative holds its sequencer beside the FIFO during global placement (flow/sequencer_anchor.tcl) and
-# keeps cells out of the corridors at the core edges beside its two pairs (flow/sram_capture.tcl).
-# Its pin channels keep only the two rows of read-capture registers open on each side, since lane logic in the
-# third row, wired to cells above the inner strip, detoured around the strip at global route.
+# keeps cells out of the corridor at the core edge beside its corner-turn pair (flow/sram_capture.tcl). Blocking
+# the delay-line corridor as well, alone or with two open rows in the pin channels and less Metal3 reserve,
+# routed worse (run record "Derivative: first synthesis, floorplan and the sequencer's place").
 ifeq ($(DESIGN),iliamna_pc_2l)
 SEQUENCER_ANCHOR ?= *u_sequencer.*
-BLOCKED_CORRIDOR ?= *delay_line* *corner_turn*
-CHANNEL_OPEN_ROWS ?= 2
+BLOCKED_CORRIDOR ?= *corner_turn*
+CHANNEL_OPEN_ROWS ?= 3
 else
 SEQUENCER_ANCHOR ?=
 BLOCKED_CORRIDOR ?=

@@ -180,12 +180,10 @@ proc block_channel_middles {halo_um open_rows} {
 
 # Keep cells out of the corridor on the outer side of a memory pair
 # Each of the derivative's channels opens into the column between the pairs and into a 50 um corridor at the
-# core edge. The placer filled both corridors: 253 cells beside the delay-line channel, among them 98 of its
-# tap registers, and in the corner-turn corridor each lane's imaginary bins, whose real bins went to the column,
-# so lane paths crossed the channel twice (-1.06 ns at global route). The delay-line corridor also carries
-# every wire into its channel from the FIFO above it, and its routes then detoured around the pair (wires of
-# 400 fF on the routed layout). The corridor is blocked over the pair's full height and halo, except up to
-# 20 um above a pin on its edge, where the clock pin's first trunk buffer stands.
+# core edge. The placer put each lane's imaginary bins in the corner-turn corridor and its real bins in the
+# column, so lane paths crossed the channel twice (-1.06 ns at global route). The corridor is blocked over the
+# pair's full height and halo, except up to 20 um above a pin on its edge, where a clock pin's first trunk
+# buffer would stand.
 proc block_outer_corridor {patterns halo_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
