@@ -740,6 +740,7 @@ Each inner strip is placed unmirrored with its pins down, and each outer strip a
 Corridors of 50 um separate the pairs from the west and east core edges, and the column between the pairs is 222 um wide.
 The logic fills the column and the band above the pairs, with the FIFO and the sequencer at the west edge above the delay-line pair, stage one at the east mouth of the delay-line channel, the lanes at the west mouth of the corner-turn channel, stage two above the corner-turn pair and the output stage with the stall flop at the east edge.
 The sequencer is held beside the FIFO during global placement, because the placer otherwise pulls it between the two pairs' control pins into the column, which lengthens the path from the FIFO's empty flag to stage one by more than a millimetre.
+The corridor between the corner-turn pair and the east core edge is kept free of cells, because the placer otherwise splits each lane between the two ends of its channel.
 The stream pins are on the west and east edges in the band above the pairs, the clock pin on the west edge within 50 um of the southwest corner, and the test ports on the south edge in the column.
 
 **Clock, grid and scan.**

@@ -118,3 +118,40 @@ The worst paths after the repair were the sequencer's ``slot_wait`` to the butte
 registers, through the delay-line tap select at the west end of the delay-line channel,
 and lane 1's imaginary sums to its ramp operand register. On the same database the
 placement estimate reads -0.008 ns and the global-route estimate -0.436 ns.
+
+Further attempts
+----------------
+
+Each row is one configuration of the derivative, placed from the same synthesis and
+floorplan at eight threads. "Corridors" names the corridors kept free of cells, and
+"rows" the open rows on each side of a pin channel.
+
+======================================= ========= ========= ============= ==============
+Configuration                           Placed    Tree      Global route  After repair
+======================================= ========= ========= ============= ==============
+corner-turn corridor, 3 rows (x2)       +0.30 ns  -0.061 ns -2.382 ns     -0.436 ns
+  the same, sequencer and FIFO pointers +0.31 ns  -0.029 ns -1.762 ns     -0.582 ns
+  one pad buffer early (x3, 4 threads)
+both corridors, delay-line one from     +0.30 ns  -0.245 ns -1.242 ns     -8.051 ns
+  the channel up (x4)
+both corridors, full height (x5)        +0.26 ns  -0.266 ns -0.996 ns     -2.914 ns
+both corridors, 2 rows, Metal3 reserve  +0.30 ns  +0.089 ns -3.785 ns     -1.295 ns
+  0.4 (commit c89c0ea, clean checkout)                                    (estimate)
+======================================= ========= ========= ============= ==============
+
+Setup at the slow corner; after the clock tree, the flow's own two-corner figure. The
+global route after each repair is a fresh route, and it moved from run to run by up to
+several nanoseconds on a few nets that cross a memory strip through a corridor. In x4 and
+x5 the repaired layout's worst paths alternated between cells in the corner-turn channel
+and cells just above the inner strip, 1 to 1.7 ns a stage. In x4 the lane logic had moved
+into the part of the east corridor beside the outer strip, which that run left open. The
+clean-checkout run of commit ``c89c0ea`` was stopped after its hold repair at global
+route had made no progress for 16 minutes; it is recorded as failed.
+
+The configuration x2 was routed. Its routing session read -0.397 ns at global route, and
+the ECO read -1.587 ns on the extracted routed layout, with ten slew misses. The misses
+came from weak drivers of long wires around the strips, such as ``_100376_``
+(``sg13g2_nand2_2``) with 400 fF of wire at the west end of the delay-line channel. The
+ECO's first round buffered 15 such drivers (-0.643 ns on its estimate), and its second
+round 26 more on the paths that still missed setup (+0.051 ns on its estimate).
+Commit ``d46fcfb`` returns the derivative's settings to x2's.

@@ -160,3 +160,67 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,098,137
+   * - Derivative: first placement, no sequencer anchor
+     - clock tree
+     - -0.412
+     - -6.892
+     - +0.030
+     - n/a
+     - n/a
+     - n/a
+   * - Derivative: sequencer anchor, corner-turn corridor blocked (x2, experiment build)
+     - ECO on the routed layout
+     - -0.636
+     - not read
+     - +0.041
+     - 0
+     - not read
+     - not read
+   * - Derivative: x2 with the sequencer and FIFO pointers clocked early (x3, experiment build)
+     - global route, repaired
+     - -0.582
+     - -7.478
+     - +0.015
+     - 0
+     - n/a
+     - n/a
+   * - Derivative: both corridors, delay-line one partly (x4, experiment build)
+     - global route, repaired
+     - -8.051
+     - -179.610
+     - -0.060
+     - 0
+     - n/a
+     - n/a
+   * - Derivative: both corridors, full height (x5, experiment build)
+     - global route, repaired
+     - -2.914
+     - -12.242
+     - +0.043
+     - 0
+     - n/a
+     - n/a
+   * - Derivative: clean checkout of c89c0ea (stopped)
+     - global route, hold repair
+     - -1.295 (estimate)
+     - -16.9 (estimate)
+     - not read
+     - 0
+     - n/a
+     - n/a
+   * - Four-lane block at the derivative's commits, de6e58f (own check failed)
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,098,137
+   * - Four-lane block at the derivative's commits, c89c0ea
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,098,137

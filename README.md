@@ -18,61 +18,74 @@ GDS.
 
 ## Status
 
-**Release 1.2 (built from commit `ba89486`). Signed off: SIGNOFF PASS, every own check
-passes, and `signoff/pending` is empty.** One `make signoff SIGNOFF_FLAGS=--record` in a
-clean checkout of commit `ba89486` built every stage from synthesis and ran the full
-sign-off and the own checks: SIGNOFF PASS with 29 checks, and every own check passed.
-`lock` and `record` were not applicable there (the clone has no locked copy beside it,
-and the run wrote the record itself). `signoff run --release` on the same build from the
-project's checkout, where the lock and the record are compared, then passed with 31
-checks and nothing open (run record "Release 1.2 run from a clean checkout"). The
-commits after `ba89486` change the documents and the run records only.
+**Four-lane block `iliamna_pc`: signed off. Release 1.2 stands, and a clean checkout of
+commit `c89c0ea`, which adds the two-lane derivative, rebuilt the same layout and passed
+sign-off and every own check again. Two-lane derivative `iliamna_pc_2l`: not signed off.
+Its function is verified, but no routed layout of it meets setup, so it has no final
+layout, views or sign-off run, and its open items stand in `signoff/pending`.**
 
-Release 1.1 (commit `4bd1d4d`, run "Skew closing run from a clean checkout") was signed
-off too. Release 1.2 moves the code that the flow and the checks repeated into shared
-procedures (run record "Shared-code run from a clean checkout": the same layout byte for
-byte, and one own check that failed on the shared code and was fixed), and keeps every
-buffer in the routing session's setup repair, whose buffer removal had cost 0.31 ns at
-global route (run record "Setup lost in the routing session's repair"). Setup at sign-off
-is +0.039 ns instead of +0.031 ns, and the clock skew 0.526 ns instead of 0.539 ns.
+Four-lane block: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+`c89c0ea` built every stage from synthesis and ran the full sign-off and the own checks
+(run record "Four-lane block at the derivative's commits"). Its layout is byte-identical
+to release 1.2's: every setting that the derivative added is taken from the derivative's
+own branch of the flow settings. Commit `d46fcfb` after it changes the derivative's
+settings and the comments of two stage scripts; the four-lane settings and commands are
+unchanged, but the four-lane block was not rebuilt at that commit. The later commits
+change documents, run records and the pending list only.
 
-Release 1.0 (commit `d3b7b3e`) missed one own check, the clock skew over every sink
-(0.640 ns against 0.6 ns). Release 1.1 clocks the stage-one butterfly registers with
-three skew buffers instead of four (skew 0.539 ns), and its ECO buffers weak drivers of
-long wires on the paths that miss setup (run record "Clock skew within the limit").
+Two-lane derivative: its top, design file, sign-off configuration, testbench, vectors,
+specification, interface description and own checks are complete, and
+`signoff run signoff/iliamna_pc_2l.toml --only lock,design,bench,coverage,mutants`
+passes in `make ci`. Its floorplan is fixed (1749 x 1166 um, 54.20% starting
+utilization) and its placement meets setup (+0.30 ns after placement repair), but every
+layout routed since missed setup: the best settings, committed in `d46fcfb`, read
+-0.436 ns after global-route repair, -1.587 ns on the routed layout and -0.636 ns after
+the ECO (run record "Derivative: first synthesis, floorplan and the sequencer's place"). The lanes and the
+delay-line taps straddle the memory strips along the south edge, and their wires detour
+around the strips through the corridors. The next step is a placement that keeps each
+lane at the west mouth of its channel, as the plan describes.
 
-Open: none. Noted weaknesses are listed in the integration notes under "Known limits".
+Release 1.2 (commit `ba89486`), 1.1 (`4bd1d4d`) and 1.0 (`d3b7b3e`) are described in
+`doc/release.rst`.
 
-The RTL is frozen at commit `ac01bb4`; the die is 2127.00 x 1418.00 um and the core
-2106.72 x 1394.82 um, fixed from that synthesis.
+The RTL is frozen at commit `ac01bb4`; the four-lane die is 2127.00 x 1418.00 um and the
+core 2106.72 x 1394.82 um, fixed from that synthesis.
 
 ## Targets and results
 
-Figures come from the run "Release 1.2 run from a clean checkout" (flow, sign-off and
-own checks from a clean checkout of commit `ba89486`) unless the row names another run.
-Slack is with extracted parasitics, 5% derates and the specification's uncertainty.
+Four-lane figures come from the run "Release 1.3 runs from clean checkouts" (flow,
+sign-off and own checks from a clean checkout of commit `c89c0ea`), whose layout is
+byte-identical to release 1.2's. Two-lane figures come from the derivative's sign-off run
+with `--only lock,design,bench,coverage,mutants` on commit `d46fcfb` and, for the layout,
+from the experiment build x2 in the run record "Derivative: first synthesis, floorplan
+and the sequencer's place". Slack is with extracted parasitics, 5% derates and the
+specification's uncertainty.
 
-| Target | Specification | Result | Source |
-| --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | sign-off `slack` |
-| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | sign-off `slack` |
-| Throughput | 33.3 MSa/s | 33.333 MSa/s | testbench `bench_msps` |
-| Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | testbench `bench_latency_cycles` |
-| Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
-| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | sign-off `sdc`, `slack`, `clocks` |
-| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | own `clock-report` |
-| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | own `clock-report` |
-| Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | own `check-stall` |
-| Stalled power | at most 15% of full load | 5.8% at slow, 5.7% at typical (final netlist with parasitics) | own `check-power` |
-| Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | own `check-floorplan` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | sign-off `ir`, `power` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | sign-off `electrical` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on the same layout, 0 markers | sign-off `drc`, `lvs` |
-| Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | own `check-scan` |
-| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | sign-off `rebuilt`, own `check-views` |
-| Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000) | 54,048 logic cells, 7,539 registers | sign-off `size` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes) | Source |
+| --- | --- | --- | --- | --- |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | **not met**: setup -0.636 ns after the ECO (x2, the ECO's extraction); no sign-off run | sign-off `slack` |
+| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | not run | sign-off `slack` |
+| Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
+| Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
+| Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes on the RTL; gate level not run | sign-off `bench`, `gatesim` |
+| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | not run | sign-off `sdc`, `slack`, `clocks` |
+| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | 2.336 ns on placement estimates after the tree | own `clock-report` (`clock-report-cts` for the derivative) |
+| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | 0.449 ns on placement estimates after the tree | own `clock-report` |
+| Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | 5,196 registers and 4 SRAMs held in 959 frozen cycles of a placed netlist | own `check-stall` |
+| Stalled power | at most 15% of full load | 5.7% at slow, 5.6% at typical (final netlist with parasitics) | 7.9% at slow on a clock-tree netlist with estimated parasitics | own `check-power` |
+| Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | 1749 x 1166 um, 54.20% | own `check-floorplan` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | not run on a final layout | sign-off `routing`, own `check-topmetal2` |
+| Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | not run | sign-off `ir`, `power` |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | not run | sign-off `electrical` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | not run | sign-off `drc`, `lvs` |
+| Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840 and 839) shift correctly on a placed netlist | own `check-scan` |
+| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | none | sign-off `rebuilt`, own `check-views` |
+| Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,048 logic cells, 7,539 registers | 43,277 logic cells, 6,716 registers | sign-off `size` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+
+The derivative's stall, power and scan figures come from the own checks run on placed
+and clock-tree netlists while the checks were extended to the derivative; they are not
+figures of a final layout.
 
 Trial synthesis gave 54,097 logic cells at four lanes and 42,434 at two (run "Trial
 synthesis and the lane count"), both well above the plan's estimate of 31,000. Two lanes
@@ -91,12 +104,14 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants`,
-the flow through global placement (which stops on an unconstrained endpoint, an
-unmatched constraint name, an illegal macro or an open supply), the floorplan and scan
-check, and `signoff run --early` on the placed database.
+It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants`
+for the four-lane block and for the two-lane derivative, the four-lane flow through global
+placement (which stops on an unconstrained endpoint, an unmatched constraint name, an
+illegal macro or an open supply), the floorplan and scan check, and `signoff run --early`
+on the placed database.
 
-Other targets:
+Other targets, for the four-lane block or, with `DESIGN=iliamna_pc_2l` added, for the
+two-lane derivative:
 
 | Target | What it does |
 | --- | --- |
@@ -105,13 +120,14 @@ Other targets:
 | `make bench` | lock, design and testbench checks |
 | `make placed` | synthesis, floorplan, power grid, placement, repair |
 | `make finish` | clock tree, global route and its repair, routing, the ECO on the routed layout, final database and GDS |
-| `make views` | every hand-off view of the final layout, in `build/views/` |
+| `make views` | every hand-off view of the final layout, in `build/views/` (`build/views_2l/` for the derivative) |
 | `make check-views` | the LEF abstract, and each Liberty model's port slacks against flat timing (within 10 ps) |
 | `make signoff` | everything from a clean checkout, the full sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the project's own checks on the final views |
 | `make sram-report` | read paths, read-data pin loads and write-pin hold of the SRAMs at placement or global route |
 
-The flow stages and their databases under `build/flow/lanes4/` are: floorplan (`2_`),
+The flow stages and their databases under `build/flow/lanes4/` (`build/flow/lanes2/` for
+the derivative) are: floorplan (`2_`),
 power grid (`3_`), global placement with the read-capture registers held beside their
 SRAM pins and the channel middles blocked (`4_`), repair (`5_`), detailed placement
 (`6_`), clock tree (`7_`), global route and its repair (`8_global_repair`), routing
@@ -121,18 +137,21 @@ count is pinned at eight, so a run repeats exactly.
 
 Results go to `build/`, which may be a link to a cache folder.
 
-`make synth LANES=2` synthesizes the two-lane option (netlist under `build/flow/results/`,
-variant `lanes2`). It is a synthesizable option only. The top-level testbench does not
-run it, and no views or sign-off exist for it.
+The derivative's settings differ from the four-lane block's only where its floorplan
+needs it: the die height, the sequencer held beside the FIFO during placement, the
+corridors beside its pairs kept free of cells, two open rows in its pin channels, its
+clock-tree skew and its global-route reserves. Each is set in its own branch of
+`flow/flow.mk` or `flow/backend.mk`, with the reason in the script that uses it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | Verilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `rtl/` | Verilog, one module per file; `iliamna_pc_2l.v` is the derivative's top |
+| `tb/` | self-checking top-level testbenches of both tops, sharing one body |
+| `designs/` | the derivative's design file (the four-lane block's is `design.json`) |
 | `model/` | bit-exact Python reference model and its test |
-| `tests/` | generated vectors (`tests/cases/`, with their generator) and check harnesses |
+| `tests/` | generated vectors (`tests/cases/`, `tests/cases/lanes2/`, with their generator) and check harnesses |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
 | `scripts/` | the project's own checks |
