@@ -155,3 +155,24 @@ came from weak drivers of long wires around the strips, such as ``_100376_``
 ECO's first round buffered 15 such drivers (-0.643 ns on its estimate), and its second
 round 26 more on the paths that still missed setup (+0.051 ns on its estimate).
 Commit ``d46fcfb`` returns the derivative's settings to x2's.
+
+Sign-off of the experiment build x2
+-----------------------------------
+
+The full sign-off of x2's final layout, run in its own checkout, reported SIGNOFF FAIL
+with 25 checks passed and five failed:
+
+=============== ==============================================================================
+Check           Result
+=============== ==============================================================================
+slack           setup -0.636 ns at func/slow, ``read_select[2]`` to ``butterfly_q[2][13]``,
+                31 of 13,964 endpoints; hold met
+clocks          ten delay-line tap clock pins at 307.7 ps of slew at the typical corner
+                (limit 150 ps); register skew 0.754 ns
+drc             one M2.b marker at (770.40, 1085.53) um, main rules
+rebuilt         no committed views
+record          no derivative rows in ``runs/signoff.csv``
+=============== ==============================================================================
+
+gatesim, equiv, lvs, antenna, ir, electrical, sdc and the other checks passed. The
+derivative is therefore not signed off; ``signoff/pending`` lists its open checks.
