@@ -57,27 +57,27 @@ Four-lane figures come from the run "Release 1.3 runs from clean checkouts" (flo
 sign-off and own checks from a clean checkout of commit `c89c0ea`), whose layout is
 byte-identical to release 1.2's. Two-lane figures come from the derivative's sign-off run
 with `--only lock,design,bench,coverage,mutants` on commit `d46fcfb` and, for the layout,
-from the experiment build x2 in the run record "Derivative: first synthesis, floorplan
-and the sequencer's place". Slack is with extracted parasitics, 5% derates and the
+from the sign-off of the experiment build x2 (the settings of commit `d46fcfb`) in the
+run record "Derivative: first synthesis, floorplan and the sequencer's place". Slack is with extracted parasitics, 5% derates and the
 specification's uncertainty.
 
 | Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes) | Source |
 | --- | --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | **not met**: setup -0.636 ns after the ECO (x2, the ECO's extraction); no sign-off run | sign-off `slack` |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | **not met**: setup -0.636 ns (sign-off of experiment build x2); hold met | sign-off `slack` |
 | Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | not run | sign-off `slack` |
 | Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes on the RTL; gate level not run | sign-off `bench`, `gatesim` |
 | Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | not run | sign-off `sdc`, `slack`, `clocks` |
 | Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | 2.336 ns on placement estimates after the tree | own `clock-report` (`clock-report-cts` for the derivative) |
-| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | 0.449 ns on placement estimates after the tree | own `clock-report` |
+| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | **not met**: 0.754 ns over the registers on x2's layout (sign-off `clocks`), 0.449 ns on placement estimates after the tree; ten clock-pin slews of 307.7 ps (limit 150) | own `clock-report` |
 | Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | 5,196 registers and 4 SRAMs held in 959 frozen cycles of a placed netlist | own `check-stall` |
 | Stalled power | at most 15% of full load | 5.7% at slow, 5.6% at typical (final netlist with parasitics) | 7.9% at slow on a clock-tree netlist with estimated parasitics | own `check-power` |
 | Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | 1749 x 1166 um, 54.20% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | not run on a final layout | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | not run | sign-off `ir`, `power` |
+| Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | passed on x2 | sign-off `ir`, `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | not run | sign-off `electrical` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | not run | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | **not met** on x2: one M2.b marker; LVS clean | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840 and 839) shift correctly on a placed netlist | own `check-scan` |
 | Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | none | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,048 logic cells, 7,539 registers | 43,277 logic cells, 6,716 registers | sign-off `size` |
