@@ -74,3 +74,7 @@ stalled power at 5.7% (slow, 5.785 of 101.405 mW) and 5.6% (typical). The stalle
 figures are 0.1 point lower than release 1.2's, since the testbench body moved into a
 shared file and the dump's registers that the workload never writes start from other
 random values; the layout is the same.
+
+``signoff run signoff/iliamna_pc.toml --release`` on that build, from the project's
+checkout at commit ``6de1ff8`` (where the lock and the record are compared and the
+pending list holds only the derivative's rows), passed with 31 checks and nothing open.

@@ -31,7 +31,9 @@ to release 1.2's: every setting that the derivative added is taken from the deri
 own branch of the flow settings. Commit `d46fcfb` after it changes the derivative's
 settings and the comments of two stage scripts; the four-lane settings and commands are
 unchanged, but the four-lane block was not rebuilt at that commit. The later commits
-change documents, run records and the pending list only.
+change documents, run records and the pending list only. `signoff run --release` for the
+four-lane block on the `c89c0ea` build, from the project's checkout at commit `6de1ff8`,
+passed with 31 checks and nothing open.
 
 Two-lane derivative: its top, design file, sign-off configuration, testbench, vectors,
 specification, interface description and own checks are complete, and
