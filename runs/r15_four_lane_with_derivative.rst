@@ -76,5 +76,5 @@ shared file and the dump's registers that the workload never writes start from o
 random values; the layout is the same.
 
 ``signoff run signoff/iliamna_pc.toml --release`` on that build, from the project's
-checkout at commit ``6de1ff8`` (where the lock and the record are compared and the
+checkout after commit ``c89c0ea`` (where the lock and the record are compared and the
 pending list holds only the derivative's rows), passed with 31 checks and nothing open.

@@ -32,8 +32,8 @@ own branch of the flow settings. Commit `d46fcfb` after it changes the derivativ
 settings and the comments of two stage scripts; the four-lane settings and commands are
 unchanged, but the four-lane block was not rebuilt at that commit. The later commits
 change documents, run records and the pending list only. `signoff run --release` for the
-four-lane block on the `c89c0ea` build, from the project's checkout at commit `6de1ff8`,
-passed with 31 checks and nothing open.
+four-lane block on the `c89c0ea` build, from the project's checkout with the documents of
+this session and the derivative's pending rows, passed with 31 checks and nothing open.
 
 Two-lane derivative: its top, design file, sign-off configuration, testbench, vectors,
 specification, interface description and own checks are complete, and
