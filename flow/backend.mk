@@ -14,15 +14,21 @@ SDC_SOURCES ?= $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl $(FLOW_DIR)/rebuffer_strings.tcl
 
 # Useful skew of the clock tree: buffers behind the stage-one butterfly gates, and how much earlier the FIFO's
-# read-select registers are clocked (flow/cts.tcl)
+# read-select registers are clocked; channel zones keep each pin channel's sinks on branches of their own
+# (flow/cts.tcl). The derivative's two skew buffers put its butterfly registers at 2.84 to 2.91 ns on its
+# best routed layout, over the insertion limit of 2.7 ns, so it takes none and clocks the read-select
+# registers one buffer early instead.
 ifeq ($(DESIGN),iliamna_pc_2l)
-CLOCK_SKEW_STAGES ?= 2
-CLOCK_REGISTER_ADVANCE ?= 0.0
+CLOCK_SKEW_STAGES ?= 0
+CLOCK_REGISTER_ADVANCE ?= 0.12
+CLOCK_CHANNEL_ZONES ?= 1
 else
 CLOCK_SKEW_STAGES ?= 3
 CLOCK_REGISTER_ADVANCE ?= 0.24
+CLOCK_CHANNEL_ZONES ?= 0
 endif
-CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_REGISTER_ADVANCE)
+CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_REGISTER_ADVANCE) \
+    CLOCK_CHANNEL_ZONES=$(CLOCK_CHANNEL_ZONES)
 
 # Global-route reserves on Metal2 and Metal3 (flow/backend_setup.tcl)
 ifeq ($(DESIGN),iliamna_pc_2l)

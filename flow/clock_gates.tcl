@@ -2,7 +2,8 @@
 
 # Copy each clock gate whose registers spread widely, so that every copy clocks one compact group
 # The registers are split at the median of their box's longer side, the largest group first while one holds
-# more than clock_gate_sinks, then the widest while one spans more than clock_gate_span (in um). A gate gets
+# more than clock_gate_sinks, then the widest while one spans more than clock_gate_span (in um); with channel
+# zones (flow/cts.tcl), a group that spans a memory strip is split first. A gate gets
 # at most eight groups, since its enable net drives every copy. Every gate and copy is placed at the centre
 # of its group, where its branch of the tree begins. The copies share the gate's CLK, GATE and SCE nets, so
 # the netlist stays equivalent. repair_design below buffers the enable nets that they widen.
@@ -35,7 +36,10 @@ foreach inst [$block getInsts] {
         set spans [lmap group $groups {sinks_span $group}]
         set largest [lsearch -exact $sizes [tcl::mathfunc::max {*}$sizes]]
         set widest [lsearch -exact $spans [tcl::mathfunc::max {*}$spans]]
-        if {[lindex $sizes $largest] > $clock_gate_sinks} {
+        set mixed [lsearch -exact [lmap group $groups {mixed_zones $group}] 1]
+        if {$mixed >= 0} {
+            set chosen $mixed
+        } elseif {[lindex $sizes $largest] > $clock_gate_sinks} {
             set chosen $largest
         } elseif {[lindex $spans $widest] > $clock_gate_reach && [lindex $sizes $widest] > 1} {
             set chosen $widest

@@ -67,8 +67,65 @@ proc sinks_span {group} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
+# Pin channels between facing memories
+# No free vertical layer crosses a memory strip, so a clock wire between a channel and the rest of the core runs
+# round the strip's end. In the derivative a leaf net that held both a channel's tap registers and registers
+# above the inner strip gave those registers 307.7 ps of clock slew at the typical corner and the block's
+# latest arrival. With CLOCK_CHANNEL_ZONES set, every split of a group of sinks first parts the sinks of each
+# channel from the rest, so that no gate copy, branch or held-back group spans a strip.
+set channel_zones [expr {$::env(CLOCK_CHANNEL_ZONES) ne "0"}]
+set channel_boxes {}
+if {$channel_zones} {
+    set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+    foreach lower $macro_boxes {
+        foreach upper $macro_boxes {
+            if {[$lower xMin] == [$upper xMin] && [$lower yMax] < [$upper yMin]
+                && [$upper yMin] - [$lower yMax] <= 200 * $dbu} {
+                lappend channel_boxes [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+            }
+        }
+    }
+    if {[llength $channel_boxes] == 0} {
+        error "CLOCK_CHANNEL_ZONES is set, and no pin channel lies between facing memories"
+    }
+    foreach box $channel_boxes {
+        puts [format "CTS channel zone x %.2f to %.2f um, y %.2f to %.2f um" [expr {[lindex $box 0] / double($dbu)}] \
+            [expr {[lindex $box 2] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
+            [expr {[lindex $box 3] / double($dbu)}]]
+    }
+}
+
+# Channel of a located load, or -1 outside every channel
+proc load_zone {load} {
+    lassign $load term x y
+    set index 0
+    foreach box $::channel_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+# Whether a group's loads lie in more than one zone (always false without channel zones)
+proc mixed_zones {group} {
+    if {!$::channel_zones || [llength $group] < 2} {
+        return 0
+    }
+    return [expr {[llength [lsort -unique [lmap load $group {load_zone $load}]]] > 1}]
+}
+
 # Split a group of loads in two at the median of its longer side
+# With channel zones, a group that spans zones is split into the first load's zone and the rest instead.
 proc split_sinks {group} {
+    if {[mixed_zones $group]} {
+        set zone [load_zone [lindex $group 0]]
+        set same [lmap load $group {expr {[load_zone $load] == $zone ? $load : [continue]}}]
+        set other [lmap load $group {expr {[load_zone $load] != $zone ? $load : [continue]}}]
+        return [list $same $other]
+    }
     set xs [lmap load $group {lindex $load 1}]
     set ys [lmap load $group {lindex $load 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -135,6 +192,15 @@ proc build_branch {name group depth} {
         set parts [list $group]
         while {[llength $parts] < 4 && [tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] > $capacity} {
             set parts [concat {*}[lmap part $parts {split_sinks $part}]]
+        }
+        # With channel zones, parts that span zones are split further while the stage has room
+        while {[llength $parts] < 4} {
+            set mixed [lsearch -all [lmap part $parts {mixed_zones $part}] 1]
+            if {[llength $mixed] == 0} {
+                break
+            }
+            set index [lindex $mixed 0]
+            set parts [lreplace $parts $index $index {*}[split_sinks [lindex $parts $index]]]
         }
         set group {}
         set index 0
@@ -244,7 +310,7 @@ foreach kind {macro register} {
     while {[llength $pending]} {
         set group [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        if {[llength $group] > 8 || ([llength $group] > 1 && [sinks_span $group] > 100 * $dbu)} {
+        if {[llength $group] > 8 || ([llength $group] > 1 && [sinks_span $group] > 100 * $dbu) || [mixed_zones $group]} {
             lappend pending {*}[split_sinks $group]
         } elseif {[llength $group]} {
             lappend held_groups [list $kind $group]

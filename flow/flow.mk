@@ -65,17 +65,20 @@ FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=C
 # keeps cells out of the corridor at the core edge beside its corner-turn pair (flow/sram_capture.tcl). Blocking
 # the delay-line corridor as well, alone or with two open rows in the pin channels and less Metal3 reserve,
 # routed worse (run record "Derivative: first synthesis, floorplan and the sequencer's place").
+# It also blocks the open rows of its pin channels between the read-capture registers (CHANNEL_GAP_MARGIN).
 ifeq ($(DESIGN),iliamna_pc_2l)
 SEQUENCER_ANCHOR ?= *u_sequencer.*
 BLOCKED_CORRIDOR ?= *corner_turn*
 CHANNEL_OPEN_ROWS ?= 3
+CHANNEL_GAP_MARGIN ?= 9.0
 else
 SEQUENCER_ANCHOR ?=
 BLOCKED_CORRIDOR ?=
 CHANNEL_OPEN_ROWS ?= 3
+CHANNEL_GAP_MARGIN ?=
 endif
 PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO) \
-    CHANNEL_OPEN_ROWS=$(CHANNEL_OPEN_ROWS) \
+    CHANNEL_OPEN_ROWS=$(CHANNEL_OPEN_ROWS) CHANNEL_GAP_MARGIN="$(CHANNEL_GAP_MARGIN)" \
     SEQUENCER_ANCHOR="$(SEQUENCER_ANCHOR)" BLOCKED_CORRIDOR="$(BLOCKED_CORRIDOR)"
 
 # Repair

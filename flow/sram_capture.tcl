@@ -178,6 +178,84 @@ proc block_channel_middles {halo_um open_rows} {
     }
 }
 
+# Block the open rows of each pin channel between the read-capture registers
+# In the derivative the placer filled the open rows between the capture registers with the delay line's tap
+# multiplexers, which join the registers' outputs to select signals from the band above the inner strip. The
+# select paths then ran round the strip into the channel and back, about 1.4 mm of wire on the worst path
+# (-0.636 ns after the ECO). With the gaps blocked, each register keeps margin_um free on each side in its row
+# for its own buffers, clock buffers and gate copies, and the logic that its output feeds lies outside the
+# channel, so that only register outputs and memory inputs, each with a full cycle, run round the strips.
+# Open rows without a capture register are blocked whole.
+proc block_capture_gaps {halo_um open_rows margin_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $dbu)}]
+    set margin [expr {round($margin_um * $dbu)}]
+    set rows [read_capture_rows $block]
+    set boxes [lmap sram [lsearch -all -inline -not -exact [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""] {$sram getBBox}]
+    set blockages 0
+    set blocked_area 0.0
+    set channels 0
+    foreach lower $boxes {
+        foreach upper $boxes {
+            if {[$lower xMin] != [$upper xMin] || [$lower yMax] >= [$upper yMin]
+                || [$upper yMin] - [$lower yMax] > 200 * $dbu} {
+                continue
+            }
+            set bottom [expr {[$lower yMax] + $halo}]
+            set top [expr {[$upper yMin] - $halo}]
+            set x0 [$lower xMin]
+            set x1 [$lower xMax]
+            set inside {}
+            foreach row $rows {
+                lassign $row y0 y1 rx0 rx1
+                if {$y0 >= $bottom && $y1 <= $top && $rx0 <= $x0 && $rx1 >= $x1} {
+                    lappend inside $row
+                }
+            }
+            set inside [lsort -unique -integer -index 0 $inside]
+            set open [concat [lrange $inside 0 $open_rows-1] [lrange $inside end-[expr {$open_rows - 1}] end]]
+            set registers 0
+            foreach row $open {
+                lassign $row y0 y1
+                set spans {}
+                foreach reg $::read_capture_insts {
+                    set box [$reg getBBox]
+                    if {[$box yMin] == $y0 && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+                        lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+                        incr registers
+                    }
+                }
+                set start $x0
+                foreach span [lsort -integer -index 0 $spans] {
+                    lassign $span left right
+                    if {$left > $start} {
+                        odb::dbBlockage_create $block $start $y0 $left $y1
+                        incr blockages
+                        set blocked_area [expr {$blocked_area + double($left - $start) * ($y1 - $y0) / $dbu / $dbu}]
+                    }
+                    set start [expr {max($start, $right)}]
+                }
+                if {$start < $x1} {
+                    odb::dbBlockage_create $block $start $y0 $x1 $y1
+                    incr blockages
+                    set blocked_area [expr {$blocked_area + double($x1 - $start) * ($y1 - $y0) / $dbu / $dbu}]
+                }
+            }
+            if {$registers == 0} {
+                error "channel above [expr {[$lower yMax] / double($dbu)}] um has no capture register in its open rows"
+            }
+            incr channels
+        }
+    }
+    if {$channels == 0} {
+        error "no pin channel found between facing memories"
+    }
+    puts [format "CHANNEL GAPS %d blockages over %.0f um2 in the open rows of %d channels, %.1f um kept beside each\
+        capture register" $blockages $blocked_area $channels $margin_um]
+}
+
 # Keep cells out of the corridor on the outer side of a memory pair
 # Each of the derivative's channels opens into the column between the pairs and into a 50 um corridor at the
 # core edge. The placer put each lane's imaginary bins in the corner-turn corridor and its real bins in the
