@@ -117,8 +117,8 @@ proc mixed_zones {group} {
     return [expr {[llength [lsort -unique [lmap load $group {load_zone $load}]]] > 1}]
 }
 
-# Split a group of loads in two at the median of its longer side
-# With channel zones, a group that spans zones is split into the first load's zone and the rest instead.
+# Split a group of loads in two: with channel zones, a group that spans zones into the first load's zone and
+# the rest, and otherwise at the median of its longer side
 proc split_sinks {group} {
     if {[mixed_zones $group]} {
         set zone [load_zone [lindex $group 0]]
@@ -126,6 +126,11 @@ proc split_sinks {group} {
         set other [lmap load $group {expr {[load_zone $load] != $zone ? $load : [continue]}}]
         return [list $same $other]
     }
+    return [split_median $group]
+}
+
+# Split a group of loads in two at the median of its longer side
+proc split_median {group} {
     set xs [lmap load $group {lindex $load 1}]
     set ys [lmap load $group {lindex $load 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -191,10 +196,10 @@ proc build_branch {name group depth} {
         set capacity [expr {8 * 4 ** ($depth - 2)}]
         set parts [list $group]
         while {[llength $parts] < 4 && [tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] > $capacity} {
-            set parts [concat {*}[lmap part $parts {split_sinks $part}]]
+            set parts [concat {*}[lmap part $parts {split_median $part}]]
         }
-        # With channel zones, parts that span zones are split further while the stage has room
-        while {[llength $parts] < 4} {
+        # With channel zones, parts that span zones are then split by zone, up to the fanout limit of eight
+        while {[llength $parts] < 8} {
             set mixed [lsearch -all [lmap part $parts {mixed_zones $part}] 1]
             if {[llength $mixed] == 0} {
                 break
@@ -340,6 +345,9 @@ foreach entry $held_groups {
             set best $net
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "no leaf of the tree has room for held-back group $index"
     }
     insert_clock_driver clk_held_$index $leaf_master $x $y $best [lmap load $group {lindex $load 0}]
     lappend group_drivers [list $kind clk_held_$index $x $y $group]
