@@ -39,6 +39,14 @@ METAL2_RESERVE ?= 0.65
 METAL3_RESERVE ?= 0.5
 endif
 
+# The ECO puts no buffer beside a driver in a pin channel (flow/eco.tcl)
+ifeq ($(DESIGN),iliamna_pc_2l)
+ECO_SKIP_CHANNEL_DRIVERS ?= 1
+else
+ECO_SKIP_CHANNEL_DRIVERS ?= 0
+endif
+ECO_ENV = ECO_SKIP_CHANNEL_DRIVERS=$(ECO_SKIP_CHANNEL_DRIVERS)
+
 # Threads, optionally pinned to a CPU list (taskset -c)
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)
 BACKEND_OPENROAD = $(if $(BACKEND_CPUS),taskset -c $(BACKEND_CPUS)) $(OPENROAD) -exit -no_init \
@@ -63,7 +71,7 @@ gds: $(STAGE_DIR)/10_final.gds
 $(eval $(call stamp_rule,cts,$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_gates.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) $(CTS_ENV)))
 $(eval $(call stamp_rule,global_route,$(FLOW_DIR)/global_route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)))
 $(eval $(call stamp_rule,route,$(FLOW_DIR)/route.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)))
-$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)))
+$(eval $(call stamp_rule,eco,$(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE) $(ECO_ENV)))
 $(eval $(call stamp_rule,finish,$(FLOW_DIR)/finish.tcl $(BACKEND_SETUP),))
 $(eval $(call stamp_rule,gds,$(FLOW_DIR)/stream_gds.py,))
 
@@ -81,7 +89,7 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_global_repair.odb $(STAMP_DIR)/route.sh
 
 # Repair of the misses that the extracted wires show, on the routed layout
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
-	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F),$(FLOW_DIR)/eco.tcl)
+	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F) $(ECO_ENV),$(FLOW_DIR)/eco.tcl)
 
 # Final database, netlist, parasitics, constraints and abstract
 $(FINAL_FILES) &: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/finish.sha

@@ -22,8 +22,9 @@ set hold_margin 0.03
 # but lost 0.25 ns of setup on extraction, and was rejected whole. A change of 5 ps or less in setup or hold
 # counts as neither worse nor better, since rerouting moves unrelated nets by that much.
 set slack_tolerance 0.005
-# Each round is judged on a fresh extraction of its own wires, and costs a detailed route.
-set max_rounds 3
+# Each round is judged on a fresh extraction of its own wires, and costs a detailed route. The four-lane block
+# needed two; a round that leaves pins within the margins is followed by one that repairs them.
+set max_rounds 5
 
 # Buffer beside a driver whose extracted load the repair does not see
 # repair_design sizes its buffer trees on estimated wires, which here run 25 to 40% below the extracted
@@ -38,6 +39,12 @@ set driver_buffer_cell sg13g2_buf_8
 set setup_buffer_slew 0.3
 set setup_buffer_wire 20e-15
 set setup_buffer_paths 50
+
+# No buffer beside a driver in a pin channel (ECO_SKIP_CHANNEL_DRIVERS)
+# A channel between facing memories has little free room, and legalization moved such a buffer out of the
+# channel and round the memory strip: on the derivative's best layout a buffer meant for an sg13g2_a22oi_1 in
+# the delay-line channel left it 175 fF of wire to drive, and the round read -2.323 ns against -0.636 ns.
+set skip_channel_drivers [expr {[info exists ::env(ECO_SKIP_CHANNEL_DRIVERS)] && $::env(ECO_SKIP_CHANNEL_DRIVERS) eq "1"}]
 
 # Extraction
 # The rules are nominal; the slow corner takes 12% more capacitance and the fast corner 12% less, as in the
@@ -68,6 +75,35 @@ proc extract_corners {odb tag} {
 
 load_stage $eco_input {slow fast}
 set block [ord::get_db_block]
+
+# Pin channels between facing memories, as boxes
+set channel_boxes {}
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach lower $macros {
+    foreach upper $macros {
+        set low [$lower getBBox]
+        set high [$upper getBBox]
+        if {[$low xMin] == [$high xMin] && [$low yMax] < [$high yMin]
+            && [$high yMin] - [$low yMax] <= 200 * [$block getDbUnitsPerMicron]} {
+            lappend channel_boxes [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+        }
+    }
+}
+
+# Whether a pin lies in a pin channel
+proc in_channel {pin} {
+    lassign [sta::pin_location $pin] x y
+    set dbu [$::block getDbUnitsPerMicron]
+    set x [expr {$x * 1e6 * $dbu}]
+    set y [expr {$y * 1e6 * $dbu}]
+    foreach box $::channel_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Routing layers and reserves, as in the routing stage
@@ -255,10 +291,11 @@ proc compare_status {before after} {
     set worse {}
     set better 0
     foreach corner $::stage_corners {
+        # Pins that come within the margins without breaking a limit are left to the next round's repair
         foreach class {slew slew_near cap cap_near fanout} {
             set old [dict get $before $corner $class]
             set new [dict get $after $corner $class]
-            if {$new > $old} {
+            if {$new > $old && $class ni {slew_near cap_near}} {
                 lappend worse "$corner $class $old -> $new"
             } elseif {$new < $old} {
                 set better 1
@@ -506,6 +543,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     dict for {name entry} $driver_nets {
         lassign $entry net driver
+        if {$skip_channel_drivers && [in_channel $driver]} {
+            puts "ECO no buffer beside [get_full_name $driver] on $name: the driver lies in a pin channel"
+            continue
+        }
         buffer_beside_driver $net $driver eco_driver
         puts "ECO buffer beside [get_full_name $driver] on $name"
         incr buffered
@@ -528,6 +569,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         dict for {name entry} [setup_driver_nets] {
             lassign $entry net driver
             if {[dict exists $changed $name]} {
+                continue
+            }
+            if {$skip_channel_drivers && [in_channel $driver]} {
+                puts "ECO no buffer beside [get_full_name $driver] on $name for setup: the driver lies in a pin channel"
                 continue
             }
             buffer_beside_driver $net $driver eco_setup
