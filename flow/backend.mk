@@ -31,8 +31,10 @@ CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_
     CLOCK_CHANNEL_ZONES=$(CLOCK_CHANNEL_ZONES)
 
 # Global-route reserves on Metal2 and Metal3 (flow/backend_setup.tcl)
+# With the channels' open rows blocked between the capture registers, the derivative's global route left 38
+# overflows at 0.5 on Metal2, 28 of them on Metal4 at the top of the column between its pairs; 0.45 left none.
 ifeq ($(DESIGN),iliamna_pc_2l)
-METAL2_RESERVE ?= 0.5
+METAL2_RESERVE ?= 0.45
 METAL3_RESERVE ?= 0.5
 else
 METAL2_RESERVE ?= 0.65
