@@ -41,13 +41,13 @@ METAL2_RESERVE ?= 0.65
 METAL3_RESERVE ?= 0.5
 endif
 
-# The ECO puts no buffer beside a driver in a pin channel (flow/eco.tcl)
+# The derivative's ECO puts a buffer beside a driver only where a row has room for it (flow/eco.tcl)
 ifeq ($(DESIGN),iliamna_pc_2l)
-ECO_SKIP_CHANNEL_DRIVERS ?= 1
+ECO_BUFFER_ROOM ?= 1
 else
-ECO_SKIP_CHANNEL_DRIVERS ?= 0
+ECO_BUFFER_ROOM ?= 0
 endif
-ECO_ENV = ECO_SKIP_CHANNEL_DRIVERS=$(ECO_SKIP_CHANNEL_DRIVERS)
+ECO_ENV = ECO_BUFFER_ROOM=$(ECO_BUFFER_ROOM)
 
 # Threads, optionally pinned to a CPU list (taskset -c)
 BACKEND_ENV = $(FLOW_ENV) FLOW_THREADS=$(BACKEND_THREADS) PLACED_ODB=$(PLACED_ODB) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE)

@@ -40,11 +40,14 @@ set setup_buffer_slew 0.3
 set setup_buffer_wire 20e-15
 set setup_buffer_paths 50
 
-# No buffer beside a driver in a pin channel (ECO_SKIP_CHANNEL_DRIVERS)
-# A channel between facing memories has little free room, and legalization moved such a buffer out of the
-# channel and round the memory strip: on the derivative's best layout a buffer meant for an sg13g2_a22oi_1 in
-# the delay-line channel left it 175 fF of wire to drive, and the round read -2.323 ns against -0.636 ns.
-set skip_channel_drivers [expr {[info exists ::env(ECO_SKIP_CHANNEL_DRIVERS)] && $::env(ECO_SKIP_CHANNEL_DRIVERS) eq "1"}]
+# Buffers beside drivers only where a row has room (ECO_BUFFER_ROOM)
+# By default a buffer is put at its driver's pin and legalized. Where the rows are full, as in a pin channel
+# between memories, legalization moved it away: on the derivative's best layout a buffer meant for an
+# sg13g2_a22oi_1 in the delay-line channel left it 175 fF of wire to drive, and the round read -2.323 ns
+# against -0.636 ns. With ECO_BUFFER_ROOM set, the buffer goes to the nearest free stretch of row within
+# buffer_reach um of the driver's pin, and a driver with none within reach gets no buffer.
+set buffer_room [expr {[info exists ::env(ECO_BUFFER_ROOM)] && $::env(ECO_BUFFER_ROOM) eq "1"}]
+set buffer_reach 20.0
 
 # Extraction
 # The rules are nominal; the slow corner takes 12% more capacitance and the fast corner 12% less, as in the
@@ -76,34 +79,6 @@ proc extract_corners {odb tag} {
 load_stage $eco_input {slow fast}
 set block [ord::get_db_block]
 
-# Pin channels between facing memories, as boxes
-set channel_boxes {}
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-foreach lower $macros {
-    foreach upper $macros {
-        set low [$lower getBBox]
-        set high [$upper getBBox]
-        if {[$low xMin] == [$high xMin] && [$low yMax] < [$high yMin]
-            && [$high yMin] - [$low yMax] <= 200 * [$block getDbUnitsPerMicron]} {
-            lappend channel_boxes [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
-        }
-    }
-}
-
-# Whether a pin lies in a pin channel
-proc in_channel {pin} {
-    lassign [sta::pin_location $pin] x y
-    set dbu [$::block getDbUnitsPerMicron]
-    set x [expr {$x * 1e6 * $dbu}]
-    set y [expr {$y * 1e6 * $dbu}]
-    foreach box $::channel_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Routing layers and reserves, as in the routing stage
@@ -434,11 +409,109 @@ proc changed_nets {signatures} {
 
 # Put the strong buffer at the driver's pin, between the driver and the rest of its net
 # The buffer and the new net are named from the prefix, with the number that insert_buffer appends.
+# Returns 1, or 0 where ECO_BUFFER_ROOM finds no room within reach.
 proc buffer_beside_driver {net driver prefix} {
     lassign [sta::pin_location $driver] x y
     set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
-    insert_buffer -net $net -buffer_cell $::driver_buffer_cell -location $location \
-        -buffer_name ${prefix}_buffer -net_name ${prefix}_net
+    if {$::buffer_room} {
+        set dbu [$::block getDbUnitsPerMicron]
+        set master [[ord::get_db] findMaster $::driver_buffer_cell]
+        set spot [find_room [expr {round($x * 1e6 * $dbu)}] [expr {round($y * 1e6 * $dbu)}] [$master getWidth] \
+            [expr {round($::buffer_reach * $dbu)}]]
+        if {$spot eq ""} {
+            return 0
+        }
+        lassign $spot spot_x spot_y orient
+        set location [list [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}]]
+    }
+    set buffer [insert_buffer -net $net -buffer_cell $::driver_buffer_cell -location $location \
+        -buffer_name ${prefix}_buffer -net_name ${prefix}_net]
+    if {$::buffer_room} {
+        set inst [$::block findInst [get_full_name $buffer]]
+        $inst setOrient $orient
+        $inst setLocation $spot_x $spot_y
+        set box [$inst getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    return 1
+}
+
+# Occupied stretches of each row, by the row's lower edge: every cell and every placement blockage
+proc occupy {x0 y0 x1 y1} {
+    foreach y [dict keys $::row_segments] {
+        if {$y < $y1 && $y + $::row_height > $y0} {
+            dict lappend ::occupied $y [list $x0 $x1]
+        }
+    }
+}
+
+proc build_occupancy {} {
+    set ::row_segments [dict create]
+    set ::occupied [dict create]
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set ::row_height [expr {[$box yMax] - [$box yMin]}]
+        set ::site_width [[$row getSite] getWidth]
+        dict lappend ::row_segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "NONE" && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    foreach blockage [$::block getBlockages] {
+        set box [$blockage getBBox]
+        occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# Nearest free stretch of row of the given width within reach of a point, as {x y orientation}, or ""
+proc find_room {x y width reach} {
+    set best ""
+    set best_distance 1e18
+    dict for {row_y segments} $::row_segments {
+        if {abs($row_y + $::row_height / 2 - $y) > $reach} {
+            continue
+        }
+        set taken [lsort -integer -index 0 [expr {[dict exists $::occupied $row_y] ? [dict get $::occupied $row_y] : {}}]]
+        foreach segment $segments {
+            lassign $segment row_x0 row_x1 orient
+            # Free stretches of this segment between the occupied ones
+            set start $row_x0
+            set free {}
+            foreach span $taken {
+                lassign $span left right
+                if {$right <= $start || $left >= $row_x1} {
+                    continue
+                }
+                if {$left > $start} {
+                    lappend free [list $start $left]
+                }
+                set start [expr {max($start, $right)}]
+            }
+            if {$start < $row_x1} {
+                lappend free [list $start $row_x1]
+            }
+            foreach stretch $free {
+                lassign $stretch a b
+                # First and last site-aligned origins that keep the cell inside the stretch
+                set first [expr {$row_x0 + $::site_width * int(ceil(double($a - $row_x0) / $::site_width))}]
+                set last [expr {$row_x0 + $::site_width * int(floor(double($b - $width - $row_x0) / $::site_width))}]
+                if {$last < $first} {
+                    continue
+                }
+                set want [expr {$row_x0 + $::site_width * round(double($x - $width / 2 - $row_x0) / $::site_width)}]
+                set origin [expr {min(max($want, $first), $last)}]
+                set distance [expr {abs($origin + $width / 2 - $x) + abs($row_y + $::row_height / 2 - $y)}]
+                if {$distance <= $reach && $distance < $best_distance} {
+                    set best [list $origin $row_y $orient]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    return $best
 }
 
 # Hand the input on unchanged
@@ -471,13 +544,30 @@ if {![needs_repair $status_before]} {
 }
 
 # Repair in rounds, each judged on its own extracted wires
+# A round repairs setup as well once a round that repaired only slew, capacitance, fanout and hold left their
+# misses as they were: on the derivative two enable nets of 319 and 374 fF behind drivers in a pin channel
+# resisted every such round, and setup was otherwise never repaired.
+proc design_misses {status} {
+    set count 0
+    foreach corner $::stage_corners {
+        foreach class {slew slew_near cap cap_near fanout} {
+            incr count [dict get $status $corner $class]
+        }
+    }
+    return $count
+}
 set status_accepted $status_before
 set accepted_odb $eco_input
+set design_stalled 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
     lassign [annotation_gaps] unannotated_before partial_before
-    set fix_setup [expr {![needs_design_or_hold $status_accepted]}]
+    set fix_setup [expr {![needs_design_or_hold $status_accepted] || $design_stalled}]
+    set misses_before [design_misses $status_accepted]
     progress "round $round: [expr {$fix_setup ? {setup} : {slew, capacitance, fanout and hold}}]"
     remove_fillers
+    if {$buffer_room} {
+        build_occupancy
+    }
     set masters_before [instance_masters]
     set signatures_before [net_signatures]
     progress "round $round: recorded [dict size $masters_before] cells and [dict size $signatures_before] nets"
@@ -543,11 +633,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     dict for {name entry} $driver_nets {
         lassign $entry net driver
-        if {$skip_channel_drivers && [in_channel $driver]} {
-            puts "ECO no buffer beside [get_full_name $driver] on $name: the driver lies in a pin channel"
+        if {![buffer_beside_driver $net $driver eco_driver]} {
+            puts "ECO no buffer beside [get_full_name $driver] on $name: no room within $buffer_reach um"
             continue
         }
-        buffer_beside_driver $net $driver eco_driver
         puts "ECO buffer beside [get_full_name $driver] on $name"
         incr buffered
     }
@@ -571,11 +660,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             if {[dict exists $changed $name]} {
                 continue
             }
-            if {$skip_channel_drivers && [in_channel $driver]} {
-                puts "ECO no buffer beside [get_full_name $driver] on $name for setup: the driver lies in a pin channel"
+            if {![buffer_beside_driver $net $driver eco_setup]} {
+                puts "ECO no buffer beside [get_full_name $driver] on $name for setup: no room within $buffer_reach um"
                 continue
             }
-            buffer_beside_driver $net $driver eco_setup
             puts "ECO buffer beside [get_full_name $driver] on $name for setup"
             incr setup_buffered
         }
@@ -626,6 +714,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     puts "ECO round $round: $added cells added, $resized resized, $removed removed, $changed_count nets changed"
     if {$added == 0 && $resized == 0 && $removed == 0 && $changed_count == 0} {
         puts "ECO round $round: the repair changed nothing"
+        if {!$fix_setup} {
+            global_route -end_incremental
+            set design_stalled 1
+            puts "ECO round $round: the next round repairs setup as well"
+            continue
+        }
         break
     }
 
@@ -713,6 +807,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     set status_accepted $status_round
     set accepted_odb $stage_dir/$round_odb
+    if {!$fix_setup && [design_misses $status_round] >= $misses_before} {
+        set design_stalled 1
+        puts "ECO round $round left the slew, capacitance and fanout misses as they were; the next round repairs setup as well"
+    }
     if {![needs_repair $status_round]} {
         break
     }
