@@ -65,14 +65,12 @@ FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=C
 # keeps cells out of the corridor at the core edge beside its corner-turn pair (flow/sram_capture.tcl). Blocking
 # the delay-line corridor as well, alone or with two open rows in the pin channels and less Metal3 reserve,
 # routed worse (run record "Derivative: first synthesis, floorplan and the sequencer's place").
-# It also blocks the open rows of its pin channels between the read-capture registers (CHANNEL_GAP_MARGIN), and
-# keeps 13 um free beside each register: with 9 um no 12 um clock buffer fitted, and the root buffer of a gate
-# copy in the delay-line channel stood 170 um away above the strip.
+# It also blocks the open rows of its pin channels between the read-capture registers (CHANNEL_GAP_MARGIN).
 ifeq ($(DESIGN),iliamna_pc_2l)
 SEQUENCER_ANCHOR ?= *u_sequencer.*
 BLOCKED_CORRIDOR ?= *corner_turn*
 CHANNEL_OPEN_ROWS ?= 3
-CHANNEL_GAP_MARGIN ?= 13.0
+CHANNEL_GAP_MARGIN ?= 9.0
 else
 SEQUENCER_ANCHOR ?=
 BLOCKED_CORRIDOR ?=
