@@ -436,7 +436,7 @@ proc buffer_beside_driver {net driver prefix} {
     return 1
 }
 
-# Occupied stretches of each row, by the row's lower edge: every cell and every placement blockage
+# Occupied stretches of each row, by the row's lower edge: every cell and every hard placement blockage
 proc occupy {x0 y0 x1 y1} {
     foreach y [dict keys $::row_segments] {
         if {$y < $y1 && $y + $::row_height > $y0} {
@@ -461,6 +461,9 @@ proc build_occupancy {} {
         }
     }
     foreach blockage [$::block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
         set box [$blockage getBBox]
         occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }

@@ -65,20 +65,27 @@ FLOORPLAN_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) REMOVE_ABC_BUFFERS=1 PLACE_SITE=C
 # keeps cells out of the corridor at the core edge beside its corner-turn pair (flow/sram_capture.tcl). Blocking
 # the delay-line corridor as well, alone or with two open rows in the pin channels and less Metal3 reserve,
 # routed worse (run record "Derivative: first synthesis, floorplan and the sequencer's place").
-# It also blocks the open rows of its pin channels between the read-capture registers (CHANNEL_GAP_MARGIN).
+# It also blocks the open rows of its pin channels between the read-capture registers (CHANNEL_GAP_MARGIN, in um
+# kept free beside each register), with soft blockages (CHANNEL_GAP_SOFT) that only the global placer heeds. Hard
+# blockages with 9 um left the delay line's tap multiplexers in the margins, whose outputs then ran round the
+# inner strip (six drivers of 296 to 376 fF with no room for a buffer), and no room for the clock tree's 12 um
+# buffers; 13 um placed and routed worse.
 ifeq ($(DESIGN),iliamna_pc_2l)
 SEQUENCER_ANCHOR ?= *u_sequencer.*
 BLOCKED_CORRIDOR ?= *corner_turn*
 CHANNEL_OPEN_ROWS ?= 3
-CHANNEL_GAP_MARGIN ?= 9.0
+CHANNEL_GAP_MARGIN ?= 0.0
+CHANNEL_GAP_SOFT ?= 1
 else
 SEQUENCER_ANCHOR ?=
 BLOCKED_CORRIDOR ?=
 CHANNEL_OPEN_ROWS ?= 3
 CHANNEL_GAP_MARGIN ?=
+CHANNEL_GAP_SOFT ?= 0
 endif
 PLACE_ENV = PLACE_DENSITY=0.60 PLACE_PAD=0 SCAN_CHAINS=8 SCAN_STRIP=40.0 SRAM_HALO=$(SRAM_HALO) \
     CHANNEL_OPEN_ROWS=$(CHANNEL_OPEN_ROWS) CHANNEL_GAP_MARGIN="$(CHANNEL_GAP_MARGIN)" \
+    CHANNEL_GAP_SOFT=$(CHANNEL_GAP_SOFT) \
     SEQUENCER_ANCHOR="$(SEQUENCER_ANCHOR)" BLOCKED_CORRIDOR="$(BLOCKED_CORRIDOR)"
 
 # Repair

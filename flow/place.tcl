@@ -17,7 +17,8 @@ source $::env(FLOW_DIR)/sram_capture.tcl
 place_read_capture $::env(SRAM_HALO)
 block_channel_middles $::env(SRAM_HALO) $::env(CHANNEL_OPEN_ROWS)
 if {$::env(CHANNEL_GAP_MARGIN) ne ""} {
-    block_capture_gaps $::env(SRAM_HALO) $::env(CHANNEL_OPEN_ROWS) $::env(CHANNEL_GAP_MARGIN)
+    block_capture_gaps $::env(SRAM_HALO) $::env(CHANNEL_OPEN_ROWS) $::env(CHANNEL_GAP_MARGIN) \
+        [expr {$::env(CHANNEL_GAP_SOFT) eq "1"}]
 }
 if {$::env(BLOCKED_CORRIDOR) ne ""} {
     block_outer_corridor $::env(BLOCKED_CORRIDOR) $::env(SRAM_HALO)

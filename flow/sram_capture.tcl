@@ -185,8 +185,9 @@ proc block_channel_middles {halo_um open_rows} {
 # (-0.636 ns after the ECO). With the gaps blocked, each register keeps margin_um free on each side in its row
 # for its own buffers, clock buffers and gate copies, and the logic that its output feeds lies outside the
 # channel, so that only register outputs and memory inputs, each with a full cycle, run round the strips.
-# Open rows without a capture register are blocked whole.
-proc block_capture_gaps {halo_um open_rows margin_um} {
+# Open rows without a capture register are blocked whole. With soft set, the blockages keep the global placer's
+# logic out but let legalization put the clock tree's gates and buffers and the repairs' buffers there.
+proc block_capture_gaps {halo_um open_rows margin_um soft} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr {round($halo_um * $dbu)}]
@@ -231,14 +232,20 @@ proc block_capture_gaps {halo_um open_rows margin_um} {
                 foreach span [lsort -integer -index 0 $spans] {
                     lassign $span left right
                     if {$left > $start} {
-                        odb::dbBlockage_create $block $start $y0 $left $y1
+                        set blockage [odb::dbBlockage_create $block $start $y0 $left $y1]
+                        if {$soft} {
+                            $blockage setSoft
+                        }
                         incr blockages
                         set blocked_area [expr {$blocked_area + double($left - $start) * ($y1 - $y0) / $dbu / $dbu}]
                     }
                     set start [expr {max($start, $right)}]
                 }
                 if {$start < $x1} {
-                    odb::dbBlockage_create $block $start $y0 $x1 $y1
+                    set blockage [odb::dbBlockage_create $block $start $y0 $x1 $y1]
+                    if {$soft} {
+                        $blockage setSoft
+                    }
                     incr blockages
                     set blocked_area [expr {$blocked_area + double($x1 - $start) * ($y1 - $y0) / $dbu / $dbu}]
                 }
@@ -252,8 +259,8 @@ proc block_capture_gaps {halo_um open_rows margin_um} {
     if {$channels == 0} {
         error "no pin channel found between facing memories"
     }
-    puts [format "CHANNEL GAPS %d blockages over %.0f um2 in the open rows of %d channels, %.1f um kept beside each\
-        capture register" $blockages $blocked_area $channels $margin_um]
+    puts [format "CHANNEL GAPS %d %s blockages over %.0f um2 in the open rows of %d channels, %.1f um kept beside\
+        each capture register" $blockages [expr {$soft ? "soft" : "hard"}] $blocked_area $channels $margin_um]
 }
 
 # Keep cells out of the corridor on the outer side of a memory pair
