@@ -93,8 +93,20 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_global_repair.odb $(STAMP_DIR)/route.sh
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F) $(ECO_ENV),$(FLOW_DIR)/eco.tcl)
 
+# Derivative: a delay buffer behind each stage-one butterfly gate on the routed layout (flow/clock_skew_eco.tcl)
+ifeq ($(DESIGN),iliamna_pc_2l)
+SKEW_GATES ?= *u_front.u_stage_one.u_gate_butterfly.u_gate*
+FINISH_INPUT := $(STAGE_DIR)/9_skew.odb
+else
+SKEW_GATES ?=
+FINISH_INPUT := $(STAGE_DIR)/9_eco.odb
+endif
+$(eval $(call stamp_rule,skew,$(FLOW_DIR)/clock_skew_eco.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE) SKEW_GATES=$(SKEW_GATES)))
+$(STAGE_DIR)/9_skew.odb: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/skew.sha
+	$(call run_backend,clock_skew_eco,SKEW_INPUT_ODB=$< SKEW_GATES="$(SKEW_GATES)",$(FLOW_DIR)/clock_skew_eco.tcl)
+
 # Final database, netlist, parasitics, constraints and abstract
-$(FINAL_FILES) &: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/finish.sha
+$(FINAL_FILES) &: $(FINISH_INPUT) $(STAMP_DIR)/finish.sha
 	$(call run_backend,finish,FINISH_INPUT_ODB=$<,$(FLOW_DIR)/finish.tcl)
 
 # Stream with the cells' and the SRAM's layouts

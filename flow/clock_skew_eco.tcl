@@ -1,0 +1,90 @@
+# Clock skew on the routed layout: a delay buffer behind each matching clock gate
+#
+# The derivative's routed layout after the ECO missed setup by 0.102 ns on nine paths from the sequencer's
+# slot_wait registers to the stage-one butterfly registers, while every path that the butterfly registers
+# launch kept +0.22 ns at the slow corner and every hold path into them +0.27 ns at the fast corner. Its
+# clock tree takes no skew buffers behind the butterfly gates (CLOCK_SKEW_STAGES), since the best earlier
+# layout put them over the insertion limit of 2.7 ns; on this layout they arrive at 1.99 ns and the latest sink
+# at 2.49 ns. One sg13g2_buf_4 between each butterfly gate copy and its branch (0.12 to 0.15 ns at the slow
+# corner, as in flow/cts.tcl) moves their edge later by that much. Only the new buffers and the two nets of
+# each are placed and routed; the stage stops where the detailed route leaves a violation or a net open.
+
+source [file join [file dirname [file normalize [info script]]] backend_setup.tcl]
+
+set input_odb $::env(SKEW_INPUT_ODB)
+set pattern $::env(SKEW_GATES)
+set delay_cell sg13g2_buf_4
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+load_stage $input_odb {slow fast}
+set block [ord::get_db_block]
+read_built_constraints
+set_routing_reserves
+
+remove_fillers
+global_route -start_incremental
+set changed {}
+set added {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match $pattern [$inst getName]]} {
+        continue
+    }
+    set gclk [$inst findITerm GCLK]
+    set net [$gclk getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lassign [$gclk getAvgXY] found x y
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $delay_cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name [$inst getName]_eco_skew -net_name [$inst getName]_eco_skew_net]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    lappend added $buffer_inst
+    lappend changed $net [[$buffer_inst findITerm X] getNet]
+    puts "SKEW buffer [$buffer_inst getName] behind [$inst getName]"
+}
+if {[llength $added] == 0} {
+    error "no clock gate matches $pattern"
+}
+
+# Legalize only the new buffers
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $added {
+    puts "SKEW [$inst getName] at [$inst getLocation]"
+}
+
+# Route the changed nets again
+foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $report_dir/skew_global_route_congestion.rpt -verbose
+detailed_route -output_drc $report_dir/skew_route_drc.rpt -output_maze $report_dir/skew_route_maze.log -verbose 1
+filler_placement $fill_cells
+check_placement
+global_connect
+
+set antenna_count [check_antennas -report_file $report_dir/skew_route_antennas.rpt]
+set report [open $report_dir/skew_route_drc.rpt]
+set drc_count [regexp -all {violation type} [read $report]]
+close $report
+set routed [design_is_routed]
+puts "SKEW [llength $added] buffers: drc violations $drc_count, antenna violations $antenna_count, all nets routed $routed"
+if {$drc_count > 0 || $antenna_count > 0 || !$routed} {
+    error "the skew buffers' route ends with $drc_count violations and $antenna_count antenna violations"
+}
+save_stage 9_skew.odb
+progress "done"
