@@ -96,14 +96,16 @@ $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 # Derivative: a delay buffer behind each stage-one butterfly gate on the routed layout (flow/clock_skew_eco.tcl)
 ifeq ($(DESIGN),iliamna_pc_2l)
 SKEW_GATES ?= *u_front.u_stage_one.u_gate_butterfly.u_gate*
+SKEW_BUFFERS ?= 2
 FINISH_INPUT := $(STAGE_DIR)/9_skew.odb
 else
 SKEW_GATES ?=
+SKEW_BUFFERS ?= 0
 FINISH_INPUT := $(STAGE_DIR)/9_eco.odb
 endif
-$(eval $(call stamp_rule,skew,$(FLOW_DIR)/clock_skew_eco.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE) SKEW_GATES=$(SKEW_GATES)))
+$(eval $(call stamp_rule,skew,$(FLOW_DIR)/clock_skew_eco.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE) SKEW_GATES=$(SKEW_GATES) SKEW_BUFFERS=$(SKEW_BUFFERS)))
 $(STAGE_DIR)/9_skew.odb: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/skew.sha
-	$(call run_backend,clock_skew_eco,SKEW_INPUT_ODB=$< SKEW_GATES="$(SKEW_GATES)",$(FLOW_DIR)/clock_skew_eco.tcl)
+	$(call run_backend,clock_skew_eco,SKEW_INPUT_ODB=$< SKEW_GATES="$(SKEW_GATES)" SKEW_BUFFERS=$(SKEW_BUFFERS),$(FLOW_DIR)/clock_skew_eco.tcl)
 
 # Final database, netlist, parasitics, constraints and abstract
 $(FINAL_FILES) &: $(FINISH_INPUT) $(STAMP_DIR)/finish.sha

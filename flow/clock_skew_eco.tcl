@@ -5,14 +5,16 @@
 # launch kept +0.22 ns at the slow corner and every hold path into them +0.27 ns at the fast corner. Its
 # clock tree takes no skew buffers behind the butterfly gates (CLOCK_SKEW_STAGES), since the best earlier
 # layout put them over the insertion limit of 2.7 ns; on this layout they arrive at 1.99 ns and the latest sink
-# at 2.49 ns. One sg13g2_buf_4 between each butterfly gate copy and its branch (0.12 to 0.15 ns at the slow
-# corner, as in flow/cts.tcl) moves their edge later by that much. Only the new buffers and the two nets of
-# each are placed and routed; the stage stops where the detailed route leaves a violation or a net open.
+# at 2.49 ns. Buffers between each butterfly gate copy and its branch move their edge later. One sg13g2_buf_4
+# gained only 0.044 ns (-0.058 ns), since it also unloaded the gate, whose delay fell from 0.22 to 0.16 ns, and
+# the branch root, whose input slew improved; two are placed (SKEW_BUFFERS). Only the new buffers and their
+# nets are placed and routed; the stage stops where the detailed route leaves a violation or a net open.
 
 source [file join [file dirname [file normalize [info script]]] backend_setup.tcl]
 
 set input_odb $::env(SKEW_INPUT_ODB)
 set pattern $::env(SKEW_GATES)
+set buffers $::env(SKEW_BUFFERS)
 set delay_cell sg13g2_buf_4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -35,13 +37,17 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$gclk getAvgXY] found x y
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $delay_cell \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name [$inst getName]_eco_skew -net_name [$inst getName]_eco_skew_net]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    lappend added $buffer_inst
-    lappend changed $net [[$buffer_inst findITerm X] getNet]
-    puts "SKEW buffer [$buffer_inst getName] behind [$inst getName]"
+    lappend changed $net
+    for {set stage 0} {$stage < $buffers} {incr stage} {
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $delay_cell \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name [$inst getName]_eco_skew_$stage -net_name [$inst getName]_eco_skew_net_$stage]
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        lappend added $buffer_inst
+        set net [[$buffer_inst findITerm X] getNet]
+        lappend changed $net
+        puts "SKEW buffer [$buffer_inst getName] behind [$inst getName]"
+    }
 }
 if {[llength $added] == 0} {
     error "no clock gate matches $pattern"

@@ -224,3 +224,27 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,098,137
+   * - Derivative: channel gaps hard, 9 um (commits 132e633 to a45fdc4)
+     - sign-off
+     - -0.405
+     - n/a
+     - +0.027
+     - 0
+     - 28
+     - n/a
+   * - Derivative: channel gaps hard, 13 um (bbb9695, stopped)
+     - global route
+     - -0.773 (tree)
+     - -1.013 (tree)
+     - +0.030 (tree)
+     - 304
+     - n/a
+     - n/a
+   * - Derivative: channel gaps soft (513e5f2)
+     - sign-off
+     - -0.102
+     - -0.384
+     - +0.047
+     - 0
+     - 0
+     - 926,282
