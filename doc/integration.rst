@@ -409,7 +409,7 @@ Known limits
 ------------
 
 * Setup closes with +0.039 ns at the slow corner, and the skew over every clock sink is 0.526 ns against the specification's 0.6 ns. The stage-one butterfly paths keep little setup margin, since the useful skew between them and the paths that they launch is set in steps of one buffer (0.12 to 0.15 ns).
-* These notes cover the four-lane block. The two-lane derivative iliamna_pc_2l has its own testbench, specification and own checks, and its function is verified, but it has no signed-off layout and no hand-off views yet, so it is not ready for integration (see the README's status).
+* These notes cover the four-lane block. The two-lane derivative iliamna_pc_2l has its own testbench, specification and own checks, and its final layout passes sign-off with committed views (run record *Derivative: channel logic, clock zones and the ECO's buffers*), but its clock skew over every sink is 0.675 ns against the limit of 0.6 ns, so it is not released and not ready for integration (see the README's status).
 * The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
 * Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
 * Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS and found no marker (run *Release 1.2 run from a clean checkout*).

@@ -248,3 +248,19 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 926,282
+   * - Derivative: delay buffers behind the butterfly gates (5abe453, e389f5a)
+     - sign-off
+     - +0.034
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 926,514
+   * - Four-lane block at the derivative's commits, 513e5f2
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,098,137
