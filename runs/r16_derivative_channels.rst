@@ -41,7 +41,7 @@ to select signals from the band above.
 **Clock tree.** The own ``clock-report`` on the same layout (slow corner, extracted):
 latest sink 2.996 ns, earliest 2.204 ns, insertion delay over the limit of 2.7 ns and skew
 0.792 ns over the limit of 0.6 ns. The latest sink was a delay-line tap register in the
-channel whose leaf buffer stood above the inner strip, 170 um up and round the strip
+channel whose leaf buffer stood 174 um higher, above the inner strip
 (0.400 ns of slew at the slow corner, 307.7 ps at the typical corner in sign-off); 17
 sinks had more than 0.2 ns of slew at the slow corner. Without those sinks the
 stage-one butterfly registers, two skew buffers late, were the latest at 2.84 to 2.91 ns,
@@ -343,11 +343,11 @@ The 20 recorded figures went to ``runs/signoff.csv``. The own checks on the same
      - passed: both timing models within 0.7 ps of flat timing on 27 port slacks
 
 The own clock report's skew limit is missed: the two buffers went behind all eight
-butterfly gate copies, and the copy clocked latest before the stage (about 2.45 ns) now
-sets the block's latest sink at 2.682 ns, while lane 0's ``write_address[2]`` stays the
-earliest at 2.006 ns. The paths that missed setup end at the copies clocked earliest
-(1.99 ns). Buffering only those copies, or one buffer behind the later ones, would keep
-the latest sink near 2.49 ns; that is the next step, and the derivative stays open until a
+butterfly gate copies, and the latest of them now sets the block's latest sink at
+2.682 ns (before the stage the latest sink was ``multiply_zero_i[9]`` at 2.491 ns), while
+lane 0's ``write_address[2]`` stays the earliest at 2.006 ns. The paths that missed setup end at the copies clocked earliest
+(1.99 ns). Buffering only those copies should keep the latest sink near 2.49 ns; that
+is the next step, and the derivative stays open until a
 layout meets both setup and the skew limit.
 
 Four-lane block at these commits

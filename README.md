@@ -37,14 +37,14 @@ Two-lane derivative: its final layout passes sign-off (SIGNOFF PASS, 29 checks,
 `signoff run signoff/iliamna_pc_2l.toml --record`): setup +0.034 ns at the slow corner, hold
 +0.018 ns at the fast corner, no clock-pin slew over 150 ps, DRC and LVS clean (run record
 "Derivative: channel logic, clock zones and the ECO's buffers"). Its views are committed
-in `views/` and its figures in `runs/signoff.csv`. Three things stand in the way of a
+in `views/` and its figures in `runs/signoff.csv`. Two things stand in the way of a
 release:
 
 - The own `clock-report` fails: insertion delay 2.682 ns (limit 2.7 ns) but a skew of
   0.675 ns (limit 0.6 ns), from 2.006 ns at lane 0's `write_address[2]` to 2.682 ns at
   `butterfly_i[0][6]`. The skew stage put two delay buffers behind every butterfly gate
   copy; the paths that missed setup end at the copies clocked earliest (1.99 ns), while
-  the latest copy moved from about 2.45 to 2.68 ns. Buffering only the early copies is
+  the latest copy now sets the block's latest sink. Buffering only the early copies is
   the next step. The layout before the skew stage passed every own check (skew 0.484 ns)
   and missed setup by 0.102 ns.
 - The layout was not built by one `make signoff` from a clean checkout of the final
@@ -52,10 +52,11 @@ release:
   content stamps into a clean clone of the final flow, which built the skew stage, the
   final files and the views and ran the sign-off and the own checks. The flow repeats
   exactly at a pinned thread count, but that rebuild was not run.
-- Every other own check passes on the final views: floorplan, stall response (5,196
-  registers and 4 SRAMs frozen in 959 cycles), stalled power 8.0% of full load, four-state
-  reset, TopMetal2 empty, scan through all eight chains, and both timing models within
-  0.7 ps of flat timing.
+
+Every other own check passes on the final views: floorplan, stall response (5,196
+registers and 4 SRAMs frozen in 959 cycles), stalled power 8.0% of full load, four-state
+reset, TopMetal2 empty, scan through all eight chains, and both timing models within
+0.7 ps of flat timing. The kit's extra DRC rules have not been run on this layout.
 
 The layout picture is `doc/layout_2l.png`.
 
