@@ -350,6 +350,16 @@ lane 0's ``write_address[2]`` stays the earliest at 2.006 ns. The paths that mis
 is the next step, and the derivative stays open until a
 layout meets both setup and the skew limit.
 
+The kit's extra DRC rules were run once on the final GDS, with a copy of the configuration
+that sets ``extra_rules = true`` (not committed) and ``--only drc``, beside the own checks:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1776 s
+    pass deck ran 862 KLayout rules; markers in build/signoff/extra_drc_2l/drc
+
+No marker was found. The SRAMs are black boxes to both runs, and density was not checked.
+
 Four-lane block at these commits
 --------------------------------
 
@@ -366,4 +376,6 @@ Every own check passed there (stalled power 5.7% and 5.6%, as before).
 The commits after ``513e5f2`` add the derivative's skew stage, which the
 four-lane flow does not run, the derivative's views, documents and run records; no input
 of a four-lane stage changed. A clean checkout of ``b14aae1`` before it had also rebuilt
-the same DEF and passed sign-off with 29 checks.
+the same DEF and passed sign-off with 29 checks. On the clone of ``513e5f2``, brought to
+``e389f5a`` by ``git pull``, ``make finish views`` found every four-lane stamp unchanged and
+built nothing.

@@ -56,7 +56,9 @@ release:
 Every other own check passes on the final views: floorplan, stall response (5,196
 registers and 4 SRAMs frozen in 959 cycles), stalled power 8.0% of full load, four-state
 reset, TopMetal2 empty, scan through all eight chains, and both timing models within
-0.7 ps of flat timing. The kit's extra DRC rules have not been run on this layout.
+0.7 ps of flat timing. The kit's extra DRC rules, run once on the final GDS with a copy of
+the configuration that sets `extra_rules = true` (not committed) and `--only drc`, passed:
+862 rules, 0 markers.
 
 The layout picture is `doc/layout_2l.png`.
 
@@ -92,7 +94,7 @@ specification's uncertainty.
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
 | Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | 0.062% (0.75 mV) at 91.8 mW | sign-off `ir`, `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | none over; largest read-data load 9.8 fF (limit 64 fF) | sign-off `electrical` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | 0 markers (main rules), LVS clean; extra rules not run on this layout | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on the final GDS, 862 rules, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840, 840 and 6 x 839) shift correctly on the final netlist | own `check-scan` |
 | Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | LEF abstract checked; both Liberty models within 0.7 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,048 logic cells, 7,539 registers | 43,277 logic cells, 6,716 registers | sign-off `size` |
