@@ -282,7 +282,7 @@ session). The stages up to the ECO were those of the clean clone of ``513e5f2``;
 databases and content stamps were copied into a clean clone of ``2450161``, brought to
 ``5abe453`` by ``git pull``, where ``make finish views`` found every stamp unchanged up
 to the ECO and built only the skew stage, the final files and the views. No clean checkout
-ran the whole derivative flow at the final commit in this session.
+ran the whole derivative flow at the final commit.
 
 Sign-off of the final layout
 ----------------------------
