@@ -93,9 +93,10 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_global_repair.odb $(STAMP_DIR)/route.sh
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F) $(ECO_ENV),$(FLOW_DIR)/eco.tcl)
 
-# Derivative: a delay buffer behind each stage-one butterfly gate on the routed layout (flow/clock_skew_eco.tcl)
+# Derivative: delay buffers behind the stage-one butterfly gate copies whose registers are clocked earliest
+# and end the failing paths, on the routed layout (flow/clock_skew_eco.tcl gives the arrivals)
 ifeq ($(DESIGN),iliamna_pc_2l)
-SKEW_GATES ?= *u_front.u_stage_one.u_gate_butterfly.u_gate*
+SKEW_GATES ?= $(foreach n,2 3 4 5 6 7,*u_front.u_stage_one.u_gate_butterfly.u_gate_copy$(n))
 SKEW_BUFFERS ?= 2
 FINISH_INPUT := $(STAGE_DIR)/9_skew.odb
 else

@@ -1,19 +1,25 @@
-# Clock skew on the routed layout: a delay buffer behind each matching clock gate
+# Clock skew on the routed layout: delay buffers behind the chosen clock gates
 #
 # The derivative's routed layout after the ECO missed setup by 0.102 ns on nine paths from the sequencer's
 # slot_wait registers to the stage-one butterfly registers, while every path that the butterfly registers
 # launch kept +0.22 ns at the slow corner and every hold path into them +0.27 ns at the fast corner. Its
 # clock tree takes no skew buffers behind the butterfly gates (CLOCK_SKEW_STAGES), since the best earlier
-# layout put them over the insertion limit of 2.7 ns; on this layout they arrive at 1.99 ns and the latest sink
-# at 2.49 ns. Buffers between each butterfly gate copy and its branch move their edge later. One sg13g2_buf_4
-# gained only 0.044 ns (-0.058 ns), since it also unloaded the gate, whose delay fell from 0.22 to 0.16 ns, and
-# the branch root, whose input slew improved; two are placed (SKEW_BUFFERS). Only the new buffers and their
-# nets are placed and routed; the stage stops where the detailed route leaves a violation or a net open.
+# layout put them over the insertion limit of 2.7 ns. Buffers between a butterfly gate copy and its branch
+# move its registers' edge later. One sg13g2_buf_4 gained only 0.044 ns (-0.058 ns), since it also unloaded
+# the gate, whose delay fell from 0.22 to 0.16 ns, and the branch root, whose input slew improved; two are
+# placed (SKEW_BUFFERS). Two buffers behind all eight copies passed setup (+0.034 ns) but moved the copy
+# whose registers were already clocked latest (u_gate, 2.48 ns) to 2.68 ns, 0.675 ns after the earliest
+# sink, over the skew limit of 0.6 ns. SKEW_GATES therefore lists the gates by name (glob patterns, any of
+# which may match): at the slow corner the registers of copies 2 to 7 arrive at 2.16 to 2.22 ns and hold
+# the failing paths (-0.102 to +0.013 ns), those of u_gate and copy 1 at 2.39 to 2.48 ns with +0.17 ns.
+# Every pattern must match a gate. Only the new buffers and their nets are placed and routed; the stage
+# stops where the detailed route leaves a violation or a net open.
 
 source [file join [file dirname [file normalize [info script]]] backend_setup.tcl]
 
 set input_odb $::env(SKEW_INPUT_ODB)
-set pattern $::env(SKEW_GATES)
+set patterns $::env(SKEW_GATES)
+set matched [dict create]
 set buffers $::env(SKEW_BUFFERS)
 set delay_cell sg13g2_buf_4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -28,7 +34,17 @@ global_route -start_incremental
 set changed {}
 set added {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match $pattern [$inst getName]]} {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set hit 0
+    foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+            dict incr matched $pattern
+            set hit 1
+        }
+    }
+    if {!$hit} {
         continue
     }
     set gclk [$inst findITerm GCLK]
@@ -49,8 +65,13 @@ foreach inst [$block getInsts] {
         puts "SKEW buffer [$buffer_inst getName] behind [$inst getName]"
     }
 }
+foreach pattern $patterns {
+    if {![dict exists $matched $pattern]} {
+        error "no clock gate matches $pattern"
+    }
+}
 if {[llength $added] == 0} {
-    error "no clock gate matches $pattern"
+    error "no clock gate matches $patterns"
 }
 
 # Legalize only the new buffers
