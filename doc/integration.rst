@@ -5,9 +5,10 @@ Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
 The ports, stream formats and handshakes are given in the interface description, and the function and the physical plan in the specification.
 
-Release 1.2 is signed off: sign-off passes, every own check passes, and nothing is open. The block's known limits are listed under `Known limits`_.
+Release 1.3 hands over this block with the layout of release 1.2 and, beside it, the two-lane derivative iliamna_pc_2l (`Two-lane derivative iliamna_pc_2l`_).
+Both are signed off: sign-off passes, every own check passes, and nothing is open. The block's known limits are listed under `Known limits`_.
 Every figure in these notes names the run that measured it.
-The latest is run *Release 1.2 run from a clean checkout*, made from a clean checkout of commit ba89486.
+The four-lane figures come from run *Release 1.2 run from a clean checkout*, made from a clean checkout of commit ba89486; run *Release 1.3 runs from clean checkouts* rebuilt the same layout byte for byte from a clean checkout of commit 06e3d22, and its sign-off and clock report gave the same figures; its stalled power read 5.7% and 5.6% of full load.
 
 
 Placement and orientation
@@ -409,8 +410,201 @@ Known limits
 ------------
 
 * Setup closes with +0.039 ns at the slow corner, and the skew over every clock sink is 0.526 ns against the specification's 0.6 ns. The stage-one butterfly paths keep little setup margin, since the useful skew between them and the paths that they launch is set in steps of one buffer (0.12 to 0.15 ns).
-* These notes cover the four-lane block. The two-lane derivative iliamna_pc_2l has its own testbench, specification and own checks, and its final layout passes sign-off with committed views (run record *Derivative: channel logic, clock zones and the ECO's buffers*), but its clock skew over every sink is 0.675 ns against the limit of 0.6 ns, so it is not released and not ready for integration (see the README's status).
+* The sections above cover the four-lane block. The two-lane derivative has its own section, `Two-lane derivative iliamna_pc_2l`_, with its own known limits.
 * The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
 * Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
 * Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS and found no marker (run *Release 1.2 run from a clean checkout*).
 * The IR drop is static, at the power of the sustained run.
+
+
+Two-lane derivative iliamna_pc_2l
+---------------------------------
+
+iliamna_pc_2l is the two-lane build of the same RTL, a flat hard macro of its own, 1,749.00 by 1,166.00 um, with four SRAMs and half the rate: one sample and one 16-channel vector every eight cycles (16.7 MSa/s) at the same 133.3 MHz clock.
+Its ports, stream formats, modes, reset, port budgets and arithmetic are those of the four-lane block, and everything in the sections above holds for it unless this section says otherwise.
+The interface description lists what differs at the ports, and the specification's section *Two-lane derivative* gives the slot, latency, address maps and obligations.
+
+Release 1.3 signs it off: sign-off passes, every own check passes, and nothing is open.
+Every figure in this section comes from run *Release 1.3 runs from clean checkouts*, whose derivative build ran from a clean checkout of commit 06e3d22.
+
+.. image:: layout_2l.png
+   :alt: Routed layout of iliamna_pc_2l
+
+The routed layout: the delay-line pair DL0 and DL1 in the southwest corner, the corner-turn pair CT0 and CT1 in the southeast corner, each pair's pin channel between its two strips, the logic in the column between the pairs and the band above them, and the TopMetal1 straps running north to south.
+
+**Placement and orientation.**
+Place the macro unrotated (R0), with its west edge towards the down-converter, its east edge towards the detector and its southwest corner towards the clock generator, as for the four-lane block.
+The cell names of the two macros do not clash: the derivative's top is iliamna_pc_2l, and its design hierarchy sits below the instance u_pc.
+
+**Pins.**
+Every signal pin is on Metal3 on the west and east edges and on Metal2 on the south edge, at least 2 um apart, as for the four-lane block.
+The regions differ, because both SRAM pairs lie along the south core edge.
+
+.. list-table:: Pin regions and positions of the derivative (pin centres, run *Release 1.3 runs from clean checkouts*)
+   :header-rows: 1
+   :widths: 34 8 8 25 25
+
+   * - Pins
+     - Edge
+     - Layer
+     - Region
+     - Position
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tready, rst_n, stat_overflow, stat_cfg_error
+     - west
+     - Metal3
+     - band above the pairs, 385.1 to 1,102.9 um above the south die edge
+     - 551.9 to 614.9 um above the south die edge
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tready
+     - east
+     - Metal3
+     - band above the pairs, 385.1 to 1,102.9 um above the south die edge
+     - 430.1 to 736.7 um above the south die edge
+   * - test_mode, scan_en, scan_in, scan_out
+     - south
+     - Metal2
+     - the column between the pairs, 772.8 to 975.4 um from the west die edge
+     - scan_in and scan_out 774.7 to 810.7 um, scan_en 873.1 um and test_mode 875.5 um from the west die edge
+   * - clk
+     - west
+     - Metal3
+     - within 50 um of the southwest corner
+     - 39.5 um above the south die edge
+
+The LEF abstract ``views/iliamna_pc_2l.lef`` gives the exact position of every pin and blocks the outline on Metal1 to TopMetal1 except at the pins; TopMetal2 is not blocked.
+
+**Clock.**
+The clock plan is the four-lane block's: a trunk from the southwest pin to the centre of the core, cloned clock gates with three buffer stages below each, and the SRAM clock pins tapped early.
+Unlike the four-lane block, the tree puts no delay buffers behind the stage-one butterfly gates; after the ECO a scripted stage places two delay buffers behind six of the eight butterfly gate copies (those whose registers the tree clocks earliest), and the input FIFO's read-select registers are tapped one pad buffer early.
+Balance your clock tree to clk plus the mean insertion delay below, or use the latency carried by the Liberty models.
+
+.. list-table:: Clock insertion delay and skew of the derivative
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - mean arrival at the registers (insertion delay to balance)
+     - 2.075 ns
+     - 1.354 ns
+     - 0.941 ns
+     - sign-off ``clocks``
+   * - largest insertion delay over every sink (limit 2.7 ns)
+     - 2.491 ns
+     - not measured
+     - not measured
+     - ``make clock-report DESIGN=iliamna_pc_2l``
+   * - insertion delay at the SRAM clock pins
+     - 2.122 to 2.302 ns
+     - not measured
+     - not measured
+     - ``make clock-report DESIGN=iliamna_pc_2l``
+   * - skew over every sink, SRAM pins included (limit 0.6 ns)
+     - 0.484 ns
+     - not measured
+     - not measured
+     - ``make clock-report DESIGN=iliamna_pc_2l``
+   * - skew at the port registers
+     - 0.156 ns
+     - not measured
+     - not measured
+     - sign-off ``clocks`` (port_skew)
+   * - largest clock-pin slew (limit 150 ps)
+     - 116 ps (worst corner)
+     -
+     -
+     - sign-off ``clocks``
+
+The earliest sink is lane 0's corner-turn write address (2.006 ns) and the latest a stage-one multiplier register (2.491 ns), both at the slow corner.
+
+**Port timing.**
+The port budgets, drivers, loads, uncertainty and derates are those of `Port timing`_, referred to the derivative's own mean clock arrival.
+At the slow corner setup closes with +0.034 ns and hold with +0.134 ns; at the fast corner hold closes with +0.022 ns (sign-off ``slack`` and ``corners``).
+
+**Scan.**
+Eight chains, scan_in[i] to scan_out[i], stitched by location after global placement from the south core edge to the north one, shifted at 25 MHz with test_mode and scan_en high, as in `Modes and scan`_.
+
+.. list-table:: Scan chains of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - scan flip-flops
+     - 6,714
+   * - chains 0 and 1
+     - 840 flip-flops each
+   * - chains 2 to 7
+     - 839 flip-flops each
+   * - shift through every chain of the final netlist
+     - passed (``make check-scan DESIGN=iliamna_pc_2l``)
+
+**Power and IR drop.**
+The grid is the four-lane block's: TopMetal1 straps 6 um wide, north to south, VDD and VSS alternating on a 75.6 um pitch per net, and nothing on TopMetal2.
+
+.. list-table:: Power and static IR drop of the derivative
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Share
+     - Value
+     - Source
+   * - power at the workload, slow corner, SRAMs included
+     - 91.8 mW
+     - sign-off ``power``
+   * - block, TopMetal1 pins to the cells, per rail
+     - 0.062% (0.75 mV)
+     - sign-off ``ir``
+   * - left for the chip, pads to the block's TopMetal1 pins
+     - 2.94% (35.3 mV)
+     - 3% less the block's drop, of the 1.2 V supply
+
+**Hand-off views.**
+``make views DESIGN=iliamna_pc_2l`` builds the GDS, LEF abstract, scan-inserted netlist, Liberty models at the slow and fast corners, SPEF at both corners and the SDC of each mode into ``build/views_2l/``, with the file names of the four-lane views and the prefix iliamna_pc_2l.
+The LEF abstract and both Liberty models are committed under ``views/``, and sign-off ``rebuilt`` holds them equal to the rebuilt ones.
+``make check-views DESIGN=iliamna_pc_2l`` passed on them: every pin on its edge and layer, and each model's port slacks within 0.7 ps of flat timing.
+
+**Measured behaviour.**
+
+.. list-table:: Latency, stall response and stalled power of the derivative
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - Figure
+     - Target
+     - Result
+     - Source
+   * - rate
+     - at least 16.6 MSa/s
+     - 16.667 MSa/s
+     - testbench (bench_msps)
+   * - processing latency, stalls excluded
+     - constant, at most 28 cycles
+     - 26 cycles, spread 0 over every testbench run
+     - testbench (bench_latency_cycles, latency_spread)
+   * - stall response
+     - every pipeline register and all four SRAM enables frozen in the cycle after a waiting beat meets m_axis_tready low
+     - 5,196 registers and 4 SRAMs held in 959 frozen cycles of the final netlist
+     - ``make check-stall DESIGN=iliamna_pc_2l``
+   * - standard-cell power while stalled, slow corner
+     - at most 15% of full load
+     - 4.77 mW, 8.0% of full load (59.96 mW)
+     - ``make check-power DESIGN=iliamna_pc_2l``
+   * - standard-cell power while stalled, typical corner
+     - at most 15% of full load
+     - 8.0% of full load
+     - ``make check-power DESIGN=iliamna_pc_2l``
+
+**What you must keep.**
+The sender keeps the four-lane rules with the derivative's spacing: at least 8 cycles between sample handshakes, an idle gap of at least 80 cycles after every sample with TLAST and after every configuration packet, and no sample between the beats of a packet.
+The detector's stalls must total at most 48 cycles per receive window; within that the input FIFO holds at most 8 of its 16 entries.
+
+**Known limits of the derivative.**
+
+* Setup closes with +0.034 ns at the slow corner, on a path from a stage-one butterfly register clocked late by the skew stage. The skew over every sink is 0.484 ns against 0.6 ns.
+* The skew stage chooses its clock gates by name (flow settings), from the arrivals on this layout. A layout that changes before the ECO needs the choice made again from its arrivals.
+* The largest insertion delay and the skew over every sink are measured at the slow corner only.
+* Sign-off runs the kit's main DRC rules. The extra rules were run once on the GDS of the release layout (an experiment build whose final DEF is byte-identical to the release build's) and found no marker in 862 rules; the SRAMs are black boxes to both rule sets, and density was not checked.
+* The IR drop is static, at the power of the sustained run.
+* The derivative's outline is not yet a locked limit; its die area of 2,039,334 um\ :sup:`2` is in the specification and is to join the locked limits at their next review.

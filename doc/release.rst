@@ -1,5 +1,104 @@
-Iliamna-PC release 1.2
-======================
+Iliamna-PC releases
+===================
+
+Release 1.3
+-----------
+
+Release 1.3 hands over two flat IHP SG13G2 macros at 133.3 MHz from one commit, with the hand-off views described in the integration notes:
+
+* iliamna_pc, four bin lanes and eight two-port 256x32 SRAMs, 33.3 MSa/s; its layout is that of release 1.2, rebuilt byte for byte.
+* iliamna_pc_2l, the two-lane derivative, with four SRAMs, 16.7 MSa/s and an outline of 1,749.00 by 1,166.00 um; it is new in this release.
+
+The RTL of the four-lane block is frozen at commit ac01bb4; the derivative adds its top module, rtl/iliamna_pc_2l.v, around the same RTL.
+Both blocks are signed off: sign-off passes, every own check passes, and the pending list is empty.
+
+Sources of the figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from run *Release 1.3 runs from clean checkouts*.
+In that run each block was built by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 06e3d22, which built every stage from synthesis and ran the full sign-off and the own checks: SIGNOFF PASS with 29 checks for each (the lock and the record are not compared in a clone), and every own check passed.
+The later commits before the release change the derivative's committed views, documents and run records, and no input of a flow stage.
+``signoff run --release`` for both blocks, on those builds, is recorded in that run.
+
+Closed, four-lane block iliamna_pc
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every item of release 1.2 stays closed, since the final DEF of the clean build is byte-identical to release 1.2's.
+Its sign-off figures are those of release 1.2 (setup +0.039 ns, hold +0.040 ns, IR drop 0.070% at 162.2 mW), and so are its own clock report (insertion delay 2.484 ns, skew 0.526 ns), stall response and scan; the stalled standard-cell power read 5.7% of full load at the slow corner and 5.6% at typical (5.8% and 5.7% in release 1.2's run).
+
+Closed, two-lane derivative iliamna_pc_2l
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Target
+     - Result
+   * - setup and hold
+     - every mode and corner
+     - setup +0.034 ns (func, slow), hold +0.022 ns (func, fast)
+   * - scan shift timing
+     - 40 ns
+     - setup +16.98 ns, hold +0.022 ns
+   * - throughput
+     - 16.6 MSa/s
+     - 16.667 MSa/s
+   * - processing latency
+     - constant, at most 28 cycles
+     - 26 cycles, spread 0
+   * - bit-exact results
+     - every beat against the model
+     - every testbench run of the derivative passes on the RTL and on the final netlist
+   * - slew, capacitance and fanout
+     - Liberty and SDC limits
+     - none over (sign-off ``electrical``)
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 2.491 ns
+   * - clock skew over every sink
+     - at most 0.6 ns, SRAM pins included
+     - 0.484 ns (2.006 to 2.491 ns)
+   * - stall response
+     - frozen in the next cycle
+     - 5,196 registers and 4 SRAMs held in 959 frozen cycles of the final netlist
+   * - standard-cell power while stalled
+     - at most 15% of full load
+     - 8.0% at the slow corner, 8.0% at typical
+   * - static IR drop
+     - 3% per rail
+     - 0.062% (0.75 mV) at 91.8 mW
+   * - outline
+     - 3:2 at 54% starting utilization
+     - 1,749.00 by 1,166.00 um at 54.20%
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers with the main rules, LVS clean
+   * - scan
+     - eight chains, full scan
+     - 6,714 flip-flops shift through all eight chains of the final netlist
+   * - extra DRC rules
+     - no marker
+     - run once on this layout's GDS (an experiment build with a byte-identical final DEF), 862 rules, 0 markers
+   * - hand-off views
+     - true to the layout
+     - abstract checked, models within 0.7 ps of flat timing on 27 port slacks, committed views equal to the rebuilt ones
+
+Open
+~~~~
+
+Nothing is open for either block. The known limits of each are listed in the integration notes; the derivative's die area is still to join the locked limits at their next review.
+
+What changed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is new: its top module, testbench runs and vectors, specification section, floorplan by query, flow settings of its own, and a scripted stage after the ECO that places two delay buffers behind each of six stage-one butterfly gate copies.
+The shared flow scripts changed for it as well (the capture registers' channel blockages, the clock tree's channel zones, the ECO's rounds and its buffers' room); each change takes the four-lane block's old behaviour from that block's own settings, which is why its layout did not change.
+The run records *Derivative: channel logic, clock zones and the ECO's buffers* and *Release 1.3 runs from clean checkouts* give the attempts and their figures.
+
+Release 1.2
+-----------
 
 Release 1.2 hands over Iliamna-PC as one flat IHP SG13G2 macro at 133.3 MHz, with four bin lanes, eight two-port 256x32 SRAMs and the hand-off views described in the integration notes.
 The RTL is frozen at commit ac01bb4, and the release is built from commit ba89486, whose flow and committed views made the layout below.
@@ -8,7 +107,7 @@ The block is signed off: sign-off passes, every own check passes, and the pendin
 
 
 Sources of the figures
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from run *Release 1.2 run from a clean checkout* unless its row names another run.
 That run was one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit ba89486, which built every stage from synthesis and ran the full sign-off and the own checks.
@@ -17,7 +116,7 @@ The run's recorded figures are in ``runs/signoff.csv``.
 
 
 Closed
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +176,13 @@ Closed
 
 
 Open
-----
+~~~~
 
 Nothing is open. The known limits of the block are listed in the integration notes.
 
 
 What changed since release 1.1
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 (commit 4bd1d4d) was signed off with setup +0.031 ns and a clock skew of 0.539 ns.
 Release 1.2 moves the code that the flow and the checks repeated into shared procedures: the routing layers and reserves, the ECO's buffer beside a driver, the gate-level checks' runner, netlist reader and harness runner, and the check harnesses' design under test.
@@ -94,7 +193,7 @@ The LEF abstract is unchanged; both Liberty models changed with the layout.
 
 
 What changed in release 1.1
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 (commit d3b7b3e) passed sign-off but missed the own clock report's skew limit: 0.640 ns over every sink.
 Its four skew buffers on the stage-one butterfly clock gates added about 0.53 ns at the slow corner (0.12 to 0.15 ns each), about twice the 0.28 ns that the clock-tree script's comment had planned.
@@ -105,7 +204,7 @@ Run records *Clock skew within the limit* and *Skew closing run from a clean che
 
 
 What changed since the first full run
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The read-capture registers are placed beside their SRAM pins before global placement, the middle rows of each pin channel are blocked, setup repair's rebuffer strings are removed at every stage, the butterfly registers get their useful skew, and a scripted ECO on the routed layout repairs slew, capacitance, hold and then setup on its own extracted wires.
 The run records in ``runs/`` give the figures before and after each change.

@@ -264,3 +264,27 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,098,137
+   * - Derivative: skew buffers behind gate copies 2 to 7 (06e3d22, experiment build)
+     - sign-off
+     - +0.034
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 926,456
+   * - Release 1.3: derivative from a clean checkout of 06e3d22
+     - sign-off
+     - +0.034
+     - 0.000
+     - +0.022
+     - 0
+     - 0
+     - 926,456
+   * - Release 1.3: four-lane block from a clean checkout of 06e3d22
+     - sign-off
+     - +0.039
+     - 0.000
+     - +0.040
+     - 0
+     - 0
+     - 1,098,137

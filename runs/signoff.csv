@@ -25,17 +25,17 @@ iliamna_pc_2l,bench_load_start_ns,2493.75
 iliamna_pc_2l,bench_msps,16.667
 iliamna_pc_2l,bench_stall_end_ns,17448.8
 iliamna_pc_2l,bench_stall_start_ns,17088.8
-iliamna_pc_2l,cell_area_um2,926514
+iliamna_pc_2l,cell_area_um2,926456
 iliamna_pc_2l,core_area_um2,1.97316e+06
 iliamna_pc_2l,die_area_um2,2.03933e+06
 iliamna_pc_2l,excepted_endpoints,1432
 iliamna_pc_2l,exceptions,6
-iliamna_pc_2l,hold_slack_ns,0.018217
+iliamna_pc_2l,hold_slack_ns,0.022275
 iliamna_pc_2l,latency_spread,0
 iliamna_pc_2l,max_delays_ns,47.5
 iliamna_pc_2l,period_ns,7.5
-iliamna_pc_2l,power_mw,91.8207
+iliamna_pc_2l,power_mw,91.8056
 iliamna_pc_2l,setup_slack_ns,0.034269
 iliamna_pc_2l,synth_cells,84089
 iliamna_pc_2l,timed_endpoints,29421
-iliamna_pc_2l,wire_length_um,2.61251e+06
+iliamna_pc_2l,wire_length_um,2.61245e+06

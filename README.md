@@ -18,83 +18,57 @@ GDS.
 
 ## Status
 
-**Four-lane block `iliamna_pc`: signed off. Release 1.2 stands; a clean checkout of
-commit `513e5f2` rebuilt a layout byte-identical to it, and sign-off passed again.
-Two-lane derivative `iliamna_pc_2l`: sign-off passes on its final layout, but the own
-clock report's skew limit is missed (0.675 ns over every sink, limit 0.6 ns), so it is not
-released; that miss and the build's provenance are below.**
+**Release 1.3: both macros are signed off from one commit. Four-lane block `iliamna_pc`:
+figures from a clean checkout of commit `06e3d22`, whose layout is byte-identical to
+release 1.2's. Two-lane derivative `iliamna_pc_2l`: figures from a clean checkout of commit
+`06e3d22`. Each passes sign-off (SIGNOFF PASS) and every own check, `signoff run --release`
+for both is recorded in the run record, and the pending list is empty.**
 
-Four-lane block: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-`513e5f2` built every stage from synthesis; its final DEF is byte-identical to release
-1.2's, and sign-off passed with 29 checks (run record "Derivative: channel logic, clock
-zones and the ECO's buffers"). Every setting that the derivative added is taken
-from the derivative's own branch of the flow settings, and the four-lane ECO took the same
-decisions as before. The later commits add the derivative's skew stage, which the
-four-lane flow does not run, its views, documents and run records; they change no input
-of a four-lane stage.
+Each block was built by one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
+`06e3d22`, which built every stage from synthesis and ran the full sign-off and the own
+checks (run record "Release 1.3 runs from clean checkouts"). The commits after it change
+the derivative's committed views, documents and run records, and no input of a flow stage.
 
-Two-lane derivative: its final layout passes sign-off (SIGNOFF PASS, 29 checks,
-`signoff run signoff/iliamna_pc_2l.toml --record`): setup +0.034 ns at the slow corner, hold
-+0.018 ns at the fast corner, no clock-pin slew over 150 ps, DRC and LVS clean (run record
-"Derivative: channel logic, clock zones and the ECO's buffers"). Its views are committed
-in `views/` and its figures in `runs/signoff.csv`. Two things stand in the way of a
-release:
-
-- The own `clock-report` fails: insertion delay 2.682 ns (limit 2.7 ns) but a skew of
-  0.675 ns (limit 0.6 ns), from 2.006 ns at lane 0's `write_address[2]` to 2.682 ns at
-  `butterfly_i[0][6]`. The skew stage put two delay buffers behind every butterfly gate
-  copy; the paths that missed setup end at the copies clocked earliest (1.99 ns), while
-  the latest copy now sets the block's latest sink. Buffering only the early copies is
-  the next step. The layout before the skew stage passed every own check (skew 0.484 ns)
-  and missed setup by 0.102 ns.
-- The layout was not built by one `make signoff` from a clean checkout of the final
-  commit: the stages up to the ECO come from a clean clone of `513e5f2`, copied with their
-  content stamps into a clean clone of the final flow, which built the skew stage, the
-  final files and the views and ran the sign-off and the own checks. The flow repeats
-  exactly at a pinned thread count, but that rebuild was not run.
-
-Every other own check passes on the final views: floorplan, stall response (5,196
-registers and 4 SRAMs frozen in 959 cycles), stalled power 8.0% of full load, four-state
-reset, TopMetal2 empty, scan through all eight chains, and both timing models within
-0.7 ps of flat timing. The kit's extra DRC rules, run once on the final GDS with a copy of
-the configuration that sets `extra_rules = true` (not committed) and `--only drc`, passed:
+The derivative's last change puts the skew stage's delay buffers behind the six
+butterfly gate copies whose registers end the paths that missed setup, and no longer behind
+the two whose registers were already the latest sinks: setup +0.034 ns, hold +0.022 ns,
+and the clock report's skew 0.484 ns (it was 0.675 ns with all eight buffered).
+The kit's extra DRC rules, run once on the derivative's final GDS with a copy of the
+configuration that sets `extra_rules = true` (not committed) and `--only drc`, passed:
 862 rules, 0 markers.
 
-The layout picture is `doc/layout_2l.png`.
-
-Release 1.2 (commit `ba89486`), 1.1 (`4bd1d4d`) and 1.0 (`d3b7b3e`) are described in
+The derivative's layout picture is in the integration notes (`doc/layout_2l.png`).
+Releases 1.3, 1.2 (commit `ba89486`), 1.1 (`4bd1d4d`) and 1.0 (`d3b7b3e`) are described in
 `doc/release.rst`.
 
 The RTL is frozen at commit `ac01bb4`; the four-lane die is 2127.00 x 1418.00 um and the
-core 2106.72 x 1394.82 um, fixed from that synthesis.
+core 2106.72 x 1394.82 um, fixed from that synthesis. The derivative's die is
+1749.00 x 1166.00 um and its core 1728.48 x 1141.56 um, fixed from its first synthesis.
 
 ## Targets and results
 
-Four-lane figures come from the run "Release 1.3 runs from clean checkouts" (flow,
-sign-off and own checks from a clean checkout of commit `c89c0ea`), whose layout is
-byte-identical to release 1.2's, as is that of commit `513e5f2`. Two-lane figures come
-from the derivative's sign-off and own checks on its final layout (skew stage of commit
-`5abe453`, views of `e389f5a`) in the run record "Derivative: channel logic, clock zones
-and the ECO's buffers". Slack is with extracted parasitics, 5% derates and the
+Figures of both blocks come from the run "Release 1.3 runs from clean checkouts" (flow,
+sign-off and own checks of each block from a clean checkout of commit `06e3d22`); the
+four-lane layout is byte-identical to release 1.2's. Slack is with extracted parasitics, 5% derates and the
 specification's uncertainty.
 
 | Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes) | Source |
 | --- | --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | setup +0.034 ns (slow, func), hold +0.018 ns (fast), +0.134 ns (slow) | sign-off `slack` |
-| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | setup +16.98 ns, hold +0.018 ns | sign-off `slack` |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | setup +0.034 ns (slow, func), hold +0.022 ns (fast), +0.134 ns (slow) | sign-off `slack` |
+| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | setup +16.98 ns, hold +0.022 ns | sign-off `slack` |
 | Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
 | Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | met, skew at the port registers 0.157 ns | sign-off `sdc`, `slack`, `clocks` |
-| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | 2.682 ns, SRAM pins 2.122 to 2.302 ns | own `clock-report` |
-| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | **not met**: 0.675 ns (2.006 to 2.682 ns); 0.484 ns before the skew stage; clock-pin slew at most 116.4 ps | own `clock-report` |
+| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | 2.491 ns, SRAM pins 2.122 to 2.302 ns | own `clock-report` |
+| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | 0.484 ns (2.006 to 2.491 ns); clock-pin slew at most 116.4 ps | own `clock-report` |
 | Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | 5,196 registers and 4 SRAMs held in 959 frozen cycles of the final netlist | own `check-stall` |
 | Stalled power | at most 15% of full load | 5.7% at slow, 5.6% at typical (final netlist with parasitics) | 8.0% at slow, 8.0% at typical (final netlist with parasitics) | own `check-power` |
 | Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | 1749 x 1166 um, 54.20% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
 | Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | 0.062% (0.75 mV) at 91.8 mW | sign-off `ir`, `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | none over; largest read-data load 9.8 fF (limit 64 fF) | sign-off `electrical` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on the final GDS, 862 rules, 0 markers | sign-off `drc`, `lvs` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on the release layout, 862 rules, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840, 840 and 6 x 839) shift correctly on the final netlist | own `check-scan` |
 | Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | LEF abstract checked; both Liberty models within 0.7 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,048 logic cells, 7,539 registers | 43,277 logic cells, 6,716 registers | sign-off `size` |
@@ -145,7 +119,7 @@ power grid (`3_`), global placement with the read-capture registers held beside 
 SRAM pins and the channel middles blocked (`4_`), repair (`5_`), detailed placement
 (`6_`), clock tree (`7_`), global route and its repair (`8_global_repair`), routing
 (`9_route`), the ECO on the routed layout (`9_eco`), for the derivative the delay buffers
-behind its butterfly gates (`9_skew`), and the final database (`10_final`).
+behind six of its butterfly gate copies (`9_skew`), and the final database (`10_final`).
 Each stage is redone when the content of its scripts or settings changes, and the thread
 count is pinned at eight, so a run repeats exactly.
 
@@ -156,8 +130,9 @@ needs it: the die height, the sequencer held beside the FIFO during placement, t
 corridor beside its corner-turn pair kept free of cells, soft blockages over its pin
 channels' open rows between the read-capture registers, channel zones and no butterfly
 skew buffers in its clock tree, its global-route reserves, the ECO's check for room beside
-a driver, and a stage after the ECO that puts two delay buffers behind each stage-one
-butterfly gate (`9_skew`, `flow/clock_skew_eco.tcl`). Each is set in its own branch of
+a driver, and a stage after the ECO that puts two delay buffers behind six of the eight
+stage-one butterfly gate copies, those whose registers the tree clocks earliest (`9_skew`,
+`flow/clock_skew_eco.tcl`). Each is set in its own branch of
 `flow/flow.mk` or `flow/backend.mk`, with the reason in the script that uses it.
 
 ## Layout of the repository
