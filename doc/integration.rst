@@ -299,13 +299,13 @@ It runs whatever stages are missing, from synthesis through routing and finishin
      - File
      - Content
    * - GDS
-     - ``iliamna_pc.gds``
+     - ``10_final.gds``
      - layout with the cells' and the SRAMs' layouts merged in
    * - LEF abstract
      - ``iliamna_pc.lef``
      - outline, pins, and obstructions on Metal1 to TopMetal1
    * - netlist
-     - ``iliamna_pc.v``
+     - ``10_final.v``
      - scan-inserted netlist of the routed layout, chains stitched, filler cells removed
    * - Liberty, slow
      - ``iliamna_pc_slow.lib``
@@ -434,7 +434,7 @@ The routed layout: the delay-line pair DL0 and DL1 in the southwest corner, the 
 
 **Placement and orientation.**
 Place the macro unrotated (R0), with its west edge towards the down-converter, its east edge towards the detector and its southwest corner towards the clock generator, as for the four-lane block.
-The cell names of the two macros do not clash: the derivative's top is iliamna_pc_2l, and its design hierarchy sits below the instance u_pc.
+The cell names of the two macros do not clash: each final netlist is one flat module, iliamna_pc_2l for the derivative and iliamna_pc for the four-lane block, and each GDS has its own top cell of that name with the kit's cells and SRAM below it.
 
 **Pins.**
 Every signal pin is on Metal3 on the west and east edges and on Metal2 on the south edge, at least 2 um apart, as for the four-lane block.
@@ -561,7 +561,7 @@ The grid is the four-lane block's: TopMetal1 straps 6 um wide, north to south, V
      - 3% less the block's drop, of the 1.2 V supply
 
 **Hand-off views.**
-``make views DESIGN=iliamna_pc_2l`` builds the GDS, LEF abstract, scan-inserted netlist, Liberty models at the slow and fast corners, SPEF at both corners and the SDC of each mode into ``build/views_2l/``, with the file names of the four-lane views and the prefix iliamna_pc_2l.
+``make views DESIGN=iliamna_pc_2l`` builds the GDS, LEF abstract, scan-inserted netlist, Liberty models at the slow and fast corners, SPEF at both corners and the SDC of each mode into ``build/views_2l/``: ``10_final.gds`` and ``10_final.v`` as for the four-lane block, and the other files named as the four-lane ones with iliamna_pc_2l in place of iliamna_pc (``iliamna_pc_2l.lef``, ``iliamna_pc_2l_slow.lib``, ``iliamna_pc_2l_fast.spef``, ``iliamna_pc_2l.func.sdc`` and so on).
 The LEF abstract and both Liberty models are committed under ``views/``, and sign-off ``rebuilt`` holds them equal to the rebuilt ones.
 ``make check-views DESIGN=iliamna_pc_2l`` passed on them: every pin on its edge and layer, and each model's port slacks within 0.7 ps of flat timing.
 

@@ -18,7 +18,7 @@ Sources of the figures
 Every figure below comes from run *Release 1.3 runs from clean checkouts*.
 In that run each block was built by one ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of commit 06e3d22, which built every stage from synthesis and ran the full sign-off and the own checks: SIGNOFF PASS with 29 checks for each (the lock and the record are not compared in a clone), and every own check passed.
 The later commits before the release change the derivative's committed views, documents and run records, and no input of a flow stage.
-``signoff run --release`` for both blocks, on those builds, is recorded in that run.
+``signoff run --release`` then passed for both blocks at commit d1e4cb4, which adds this note's figures, on those builds, from the project's checkout where the lock and the record are compared: SIGNOFF PASS with 31 checks for each and nothing open. A release above 10,000 cells leaves the kit's extra DRC rules out; they were run once on their own (below).
 
 Closed, four-lane block iliamna_pc
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -204,4 +204,23 @@ timing. The stalled power reads as in the runs at ``513e5f2`` and ``c89c0ea``; r
 Release sign-off
 ----------------
 
-To be recorded after the release runs.
+Commit ``d1e4cb4`` adds the recorded figures, the documents and this record. From the
+project's checkout at that commit, with ``build/`` linked to a folder that holds the two
+clean builds above (the derivative's stage folder, synthesis results and views from its
+clone, the four-lane block's from its own), ``signoff run --release`` ran for each block
+with its own ``--out``, side by side:
+
+::
+
+    SIGNOFF PASS iliamna_pc_2l: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS iliamna_pc: 31 passed; not applicable: frozen, levels, faults
+
+Both compared the lock and the record (22 of 22 items each) and the committed views
+(``rebuilt``, 3 of 3), and left the kit's extra DRC rules out, as a release does above
+10,000 cells (derivative 15 min, four-lane block 19 min). The pending list was empty.
+
+``.ci/run`` on a clean clone of ``d1e4cb4`` with an empty home folder passed in about
+14 minutes (model test, lock, design, bench, coverage and mutants for both blocks, the
+four-lane flow through global placement, the floorplan check and ``signoff run --early``).
+The commit after it corrects the names of the GDS and netlist views in the integration
+notes and records these runs; it changes no file that a flow stage or a check reads.

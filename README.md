@@ -22,7 +22,8 @@ GDS.
 figures from a clean checkout of commit `06e3d22`, whose layout is byte-identical to
 release 1.2's. Two-lane derivative `iliamna_pc_2l`: figures from a clean checkout of commit
 `06e3d22`. Each passes sign-off (SIGNOFF PASS) and every own check, `signoff run --release`
-for both is recorded in the run record, and the pending list is empty.**
+passed for both at commit `d1e4cb4` (31 checks each, nothing open), and the pending
+list is empty.**
 
 Each block was built by one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
 `06e3d22`, which built every stage from synthesis and ran the full sign-off and the own
@@ -33,7 +34,8 @@ The derivative's last change puts the skew stage's delay buffers behind the six
 butterfly gate copies whose registers end the paths that missed setup, and no longer behind
 the two whose registers were already the latest sinks: setup +0.034 ns, hold +0.022 ns,
 and the clock report's skew 0.484 ns (it was 0.675 ns with all eight buffered).
-The kit's extra DRC rules, run once on the derivative's final GDS with a copy of the
+The kit's extra DRC rules, run once on the GDS of an experiment build whose final DEF is
+byte-identical to the derivative's release build, with a copy of the
 configuration that sets `extra_rules = true` (not committed) and `--only drc`, passed:
 862 rules, 0 markers.
 
@@ -59,7 +61,7 @@ specification's uncertainty.
 | Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
-| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | met, skew at the port registers 0.157 ns | sign-off `sdc`, `slack`, `clocks` |
+| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | met, skew at the port registers 0.156 ns | sign-off `sdc`, `slack`, `clocks` |
 | Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | 2.491 ns, SRAM pins 2.122 to 2.302 ns | own `clock-report` |
 | Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | 0.484 ns (2.006 to 2.491 ns); clock-pin slew at most 116.4 ps | own `clock-report` |
 | Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | 5,196 registers and 4 SRAMs held in 959 frozen cycles of the final netlist | own `check-stall` |
