@@ -77,3 +77,8 @@ max = 28
 figure = "latency_spread"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at the derivative's first synthesis, 1749 x 1166 um (3:2, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 2039350
