@@ -14,7 +14,7 @@ SIGNOFF_OUT := build/signoff$(if $(filter iliamna_pc_2l,$(DESIGN)),/iliamna_pc_2
 SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
-.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run picture clean
+.PHONY: all help model cases bench mutants ci ci-flow early signoff signoff-run power-table picture clean
 
 all: help
 
@@ -26,6 +26,8 @@ help:
 	@echo "make placed     synthesis, floorplan, grid and placement"
 	@echo "make views      every hand-off view of the final layout, in build/views"
 	@echo "make check-views  the abstract and the timing models against the final layout"
+	@echo "make power-table  power by group of cells from the full sign-off's power report"
+	@echo "make clock-power-cts  clock-tree power estimate of the tree with the workload's activity"
 	@echo "make signoff    every stage to GDS, the full sign-off and the own checks"
 	@echo "add DESIGN=iliamna_pc_2l to any target for the two-lane derivative"
 
@@ -71,6 +73,11 @@ signoff-run:
 
 clean:
 	rm -rf build/flow build/signoff build/checks build/views build/views_2l
+
+# Power by group of cells (SRAMs, registers, clock-tree buffers, clock gates, other) from the full sign-off's
+# power report
+power-table:
+	$(PYTHON) scripts/power_table.py $(SIGNOFF_OUT)/full/power/instances.tsv "$(DESIGN), $(SIGNOFF_OUT)/full"
 
 # Layout picture from the final GDS, for the README or, of the derivative, the integration notes
 PICTURE := doc/layout$(if $(filter iliamna_pc_2l,$(DESIGN)),_2l).png

@@ -13,22 +13,20 @@ MODE_SDCS ?= $(PROJECT_ROOT)/constraints/iliamna_pc.func.sdc $(PROJECT_ROOT)/con
 SDC_SOURCES ?= $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl $(FLOW_DIR)/rebuffer_strings.tcl
 
-# Useful skew of the clock tree: buffers behind the stage-one butterfly gates, and how much earlier the FIFO's
-# read-select registers are clocked; channel zones keep each pin channel's sinks on branches of their own
-# (flow/cts.tcl). The derivative's two skew buffers put its butterfly registers at 2.84 to 2.91 ns on its
-# best routed layout, over the insertion limit of 2.7 ns, so it takes none and clocks the read-select
-# registers one buffer early instead.
+# Useful skew of the clock tree (flow/cts.tcl): a branch whose registers capture paths with less setup slack
+# than CLOCK_SKEW_MARGIN at placement, and launch paths with more, is clocked later by up to CLOCK_SKEW_MAX, and
+# the converse earlier; channel zones keep each pin channel's sinks on branches of their own. The margin leaves
+# room for what routing costs the longest paths against their estimates: with 0.4 ns, the stage-one butterfly
+# registers ended 36 of the 60 worst paths at global route, at up to -0.44 ns.
+CLOCK_SKEW_MARGIN ?= 0.6
+CLOCK_SKEW_MAX ?= 0.36
 ifeq ($(DESIGN),iliamna_pc_2l)
-CLOCK_SKEW_STAGES ?= 0
-CLOCK_REGISTER_ADVANCE ?= 0.12
 CLOCK_CHANNEL_ZONES ?= 1
 else
-CLOCK_SKEW_STAGES ?= 3
-CLOCK_REGISTER_ADVANCE ?= 0.24
 CLOCK_CHANNEL_ZONES ?= 0
 endif
-CTS_ENV = CLOCK_SKEW_STAGES=$(CLOCK_SKEW_STAGES) CLOCK_REGISTER_ADVANCE=$(CLOCK_REGISTER_ADVANCE) \
-    CLOCK_CHANNEL_ZONES=$(CLOCK_CHANNEL_ZONES)
+CTS_ENV = CLOCK_SKEW_MARGIN=$(CLOCK_SKEW_MARGIN) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+    CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_CHANNEL_ZONES=$(CLOCK_CHANNEL_ZONES)
 
 # Global-route reserves on Metal2 and Metal3 (flow/backend_setup.tcl)
 # With the channels' open rows blocked between the capture registers, the derivative's global route left 38
@@ -93,20 +91,7 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_global_repair.odb $(STAMP_DIR)/route.sh
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F) $(ECO_ENV),$(FLOW_DIR)/eco.tcl)
 
-# Derivative: delay buffers behind the stage-one butterfly gate copies whose registers are clocked earliest
-# and end the failing paths, on the routed layout (flow/clock_skew_eco.tcl gives the arrivals)
-ifeq ($(DESIGN),iliamna_pc_2l)
-SKEW_GATES ?= $(foreach n,2 3 4 5 6 7,*u_front.u_stage_one.u_gate_butterfly.u_gate_copy$(n))
-SKEW_BUFFERS ?= 2
-FINISH_INPUT := $(STAGE_DIR)/9_skew.odb
-else
-SKEW_GATES ?=
-SKEW_BUFFERS ?= 0
 FINISH_INPUT := $(STAGE_DIR)/9_eco.odb
-endif
-$(eval $(call stamp_rule,skew,$(FLOW_DIR)/clock_skew_eco.tcl $(BACKEND_SETUP),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE) SKEW_GATES=$(SKEW_GATES) SKEW_BUFFERS=$(SKEW_BUFFERS)))
-$(STAGE_DIR)/9_skew.odb: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/skew.sha
-	$(call run_backend,clock_skew_eco,SKEW_INPUT_ODB=$< SKEW_GATES="$(SKEW_GATES)" SKEW_BUFFERS=$(SKEW_BUFFERS),$(FLOW_DIR)/clock_skew_eco.tcl)
 
 # Final database, netlist, parasitics, constraints and abstract
 $(FINAL_FILES) &: $(FINISH_INPUT) $(STAMP_DIR)/finish.sha
@@ -132,3 +117,17 @@ clock-report: $(FINAL_FILES)
 
 clock-report-cts: $(STAGE_DIR)/7_cts.odb
 	$(CLOCK_REPORT) CLOCK_ODB=$< $(BACKEND_OPENROAD) $(PROJECT_ROOT)/scripts/clock_report.tcl
+
+# Clock-tree power estimate with the workload's activity (scripts/clock_tree_power.tcl): CLOCK_POWER_ACTIVITY
+# names a sign-off activity file (power check, activity/activity.tcl) of a layout of the same netlist
+CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_OUT)/full/activity/activity.tcl
+CLOCK_POWER = $(BACKEND_ENV) CLOCK_POWER_ACTIVITY=$(abspath $(CLOCK_POWER_ACTIVITY)) $(BACKEND_OPENROAD) \
+    $(PROJECT_ROOT)/scripts/clock_tree_power.tcl
+
+.PHONY: clock-power clock-power-cts
+clock-power: $(FINAL_FILES)
+	$(CLOCK_POWER) CLOCK_POWER_ODB=$(STAGE_DIR)/10_final.odb \
+	    CLOCK_POWER_SPEF=$(abspath $(SIGNOFF_OUT))/full/parasitics/typ_1p20V_25C.spef
+
+clock-power-cts: $(STAGE_DIR)/7_cts.odb
+	$(CLOCK_POWER) CLOCK_POWER_ODB=$<

@@ -16,11 +16,20 @@ repair_clock_inverters
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Drivers
+# The trunk and the upper levels from the trunk to the clock gates carry the free-running clock across the
+# core and keep strong buffers. Below the gates, each driver is the smallest that keeps its clock pins' slew
+# in bounds (small_driver below), and the pads that set a branch's arrival
+# are delay cells and the smallest buffer, which take the least power for a given delay.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
-set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pad_masters [lmap name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    [ord::get_db] findMaster $name
+}]
+set small_masters [list [[ord::get_db] findMaster sg13g2_buf_2] [[ord::get_db] findMaster sg13g2_buf_4] \
+    [[ord::get_db] findMaster sg13g2_buf_8]]
 
 # Insert a driver after a net's source and move the net's loads to it
 # The driven net's name differs from the driver's, since a parasitics reader takes NAME:NODE for a pin of an
@@ -140,10 +149,65 @@ proc split_median {group} {
     return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
 }
 
+# Setup slack of the placed layout, by register
+# The useful skew below comes from these figures, with ideal clocks: for each register, the worst setup slack
+# of the paths that it captures (at its data pins) and of the paths that it launches (at its outputs).
+set capture_slack [dict create]
+set launch_slack [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match sg13g2_*df* [$master getName]]} {
+        continue
+    }
+    set capture 1e9
+    set launch 1e9
+    foreach term [$inst getITerms] {
+        set name [[$term getMTerm] getName]
+        if {[$term getNet] eq "NULL" || $name in {CLK RESET_B SET_B}} {
+            continue
+        }
+        set pin [get_pins -quiet [$inst getName]/$name]
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        if {[$term isOutputSignal]} {
+            set launch [expr {min($launch, $slack)}]
+        } else {
+            set capture [expr {min($capture, $slack)}]
+        }
+    }
+    dict set capture_slack [$inst getName] $capture
+    dict set launch_slack [$inst getName] $launch
+}
+progress "placed setup slack read at [dict size $capture_slack] registers"
+
 # Copy the widely spread clock gates
 set clock_gate_span 250
 set clock_gate_sinks 128
 source [file join $::env(FLOW_DIR) clock_gates.tcl]
+
+# Repair the clock gates' enable paths against the tree's arrivals
+# Port budgets count from the registers' mean clock arrival, and a gate's clock input arrives ahead of its
+# registers by its own delay and the two levels below it (0.91 ns at the slow corner for the input FIFO's entry
+# gates in this tree). A gate's enable path therefore loses that much against placement, where clocks are
+# ideal, and the copies above add wire to the enable nets. Timing is repaired here with each gate's clock input
+# set that much early, so that the enable paths that the tree shortens are mended before it is built.
+set gate_advance 0.9
+set gate_clock_pins [lmap inst [$block getInsts] {
+    expr {[$inst getMaster] eq $gate_master ? [get_pins [$inst getName]/CLK] : [continue]}
+}]
+set_clock_latency -$gate_advance $gate_clock_pins
+estimate_parasitics -placement
+report_corner_slack gates_early
+repair_timing -setup -setup_margin 0.0
+unset_clock_latency $gate_clock_pins
+detailed_placement
+estimate_parasitics -placement
+report_corner_slack enables
 
 # Run a trunk from the clock pin to the centre of the core
 # The trunk runs north in the west corridor, then east along the middle band, with a driver every 1000 um on
@@ -186,11 +250,148 @@ foreach load [located_loads $trunk_end] {
 }
 progress "[llength $held_sinks] SRAM and ungated register clock pins held back"
 
+# Pin capacitance in pF from the slow corner's views, by cell and pin
+proc pin_cap {term} {
+    set key [[[$term getInst] getMaster] getName]/[[$term getMTerm] getName]
+    if {![info exists ::pin_caps($key)]} {
+        set ::pin_caps($key) [get_property [lindex [get_lib_pins -quiet */$key] 0] capacitance]
+    }
+    return $::pin_caps($key)
+}
+
+# Wire capacitance per um of the layer that estimates clock wires (the platform's Metal4 figure)
+set clock_wire_cap ""
+foreach line [split [read [open $::env(PLATFORM_DIR)/setRC.tcl]] \n] {
+    if {[regexp {set_layer_rc\s+-layer\s+Metal4\s.*-capacitance\s+(\S+)} $line -> value]} {
+        set clock_wire_cap $value
+    }
+}
+if {![string is double -strict $clock_wire_cap]} {
+    error "no Metal4 capacitance in the platform's setRC.tcl"
+}
+
+# Estimated load of a driver at a point on a group of located loads, in pF
+# The wire is taken as 0.7 of the star from the driver to each load, near a short tree's length for up to
+# eight loads.
+proc estimated_load {x y group} {
+    set cap 0.0
+    set star 0.0
+    foreach load $group {
+        lassign $load term lx ly
+        set cap [expr {$cap + [pin_cap $term]}]
+        set star [expr {$star + abs($lx - $x) + abs($ly - $y)}]
+    }
+    return [expr {$cap + 0.7 * $star / $::dbu * $::clock_wire_cap}]
+}
+
+# Load limits
+# Register clock pins are held to 150 ps of slew at the typical corner. From the Liberty tables, the clock gate
+# (sg13g2_slgcp_1) reaches that at about 34 fF, buf_2 at 70 fF and buf_4 at 140 fF; the limits leave a fifth
+# for the estimate's error. A gate drives its sinks directly where they are at most eight and within its limit.
+set gate_load_limit 0.028
+set driver_load_limits [list 0.055 0.11 0.22]
+set cluster_load_limit 0.11
+
+# Smallest driver for an estimated load
+proc small_driver {load} {
+    foreach master $::small_masters limit $::driver_load_limits {
+        if {$load <= $limit} {
+            return $master
+        }
+    }
+    return [lindex $::small_masters end]
+}
+
+# Split a group of located loads into the parts that one driver each can take
+# A group is split while it holds more than eight loads or its estimated load exceeds the cluster limit. A
+# group of n loads is cut across its longer side in proportion to the ceil(n / 8) parts that it needs, so that
+# the parts come out nearly full; with channel zones a group that spans zones is split by zone first.
+proc cluster_loads {group} {
+    set done {}
+    set pending [list $group]
+    while {[llength $pending]} {
+        set group [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set count [llength $group]
+        lassign [group_centre $group] x y
+        if {$count == 1 || ($count <= 8 && ![mixed_zones $group]
+                && [estimated_load $x $y $group] <= $::cluster_load_limit)} {
+            lappend done $group
+            continue
+        }
+        if {[mixed_zones $group]} {
+            lappend pending {*}[split_sinks $group]
+            continue
+        }
+        set parts [expr {max(2, ($count + 7) / 8)}]
+        set first [expr {max(1, round(double($count) * ($parts / 2) / $parts))}]
+        set xs [lmap load $group {lindex $load 1}]
+        set ys [lmap load $group {lindex $load 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $group]
+        lappend pending [lrange $sorted 0 $first-1] [lrange $sorted $first end]
+    }
+    return $done
+}
+
+# Build the tree below one clock gate from its registers' placement
+# A gate with at most eight registers within its load limit drives them directly, and one with at most eight
+# beyond that limit drives them through one buffer at their centre. A larger gate's registers are clustered by
+# location into leaves of at most eight, each driven by the smallest buffer for its load at its centre, and
+# the leaves' inputs are clustered again into root groups of at most eight under a buffer each, which the
+# gate drives. Every larger gate thus has two levels below it, whatever its size, so that gated branches arrive
+# together and few pad buffers balance them. Returns the number of buffer levels below the gate.
+proc add_cluster_drivers {gate level groups} {
+    set inputs {}
+    set index 0
+    foreach group $groups {
+        lassign [group_centre $group] x y
+        set master [small_driver [estimated_load $x $y $group]]
+        set name [$gate getName]_clk_${level}_$index
+        insert_clock_driver $name $master [expr {$x - [$master getWidth] / 2}] $y "" \
+            [lmap load $group {lindex $load 0}]
+        set input [[[ord::get_db_block] findInst $name] findITerm A]
+        lassign [$input getAvgXY] found ix iy
+        lappend inputs [list $input $ix $iy]
+        dict incr ::branch_masters [$master getName]
+        incr index
+    }
+    return $inputs
+}
+
+proc build_gated_branch {gate loads} {
+    set output [[$gate findITerm GCLK] getNet]
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    if {[llength $loads] <= 8 && ![mixed_zones $loads]} {
+        if {[estimated_load $gate_x $gate_y $loads] <= $::gate_load_limit} {
+            set items $loads
+            set level 0
+        } else {
+            set items [add_cluster_drivers $gate 1 [list $loads]]
+            set level 1
+        }
+    } else {
+        set leaves [add_cluster_drivers $gate 1 [cluster_loads $loads]]
+        set items [add_cluster_drivers $gate 0 [cluster_loads $leaves]]
+        set level 2
+    }
+    if {[llength $items] > 8} {
+        error "clock gate [$gate getName] would drive [llength $items] pins"
+    }
+    foreach load $items {
+        [lindex $load 0] connect $output
+    }
+    return $level
+}
+
 # Drive a group of loads from a buffer at its centre through the given number of stages
-# Groups are halved at the median of their longer side, up to four ways a stage, until each part fits the
-# stages below it with eight loads a leaf. Equal parts put every load the same number of stages below the
-# root, and a small group gets a chain of single buffers instead of fewer stages. The root buffer's input and
-# location are returned as a load for the level above.
+# This builds the upper tree, from the trunk to the clock gates. Groups are halved at the median of their
+# longer side, up to four ways a stage, until each part fits the stages below it with eight loads a leaf. The
+# root buffer's input and location are returned as a load for the level above.
 proc build_branch {name group depth} {
     if {$depth > 1} {
         set capacity [expr {8 * 4 ** ($depth - 2)}]
@@ -235,8 +436,7 @@ proc branch_depth {count} {
     return $depth
 }
 
-# Build the branches below the clock gates, all of the same depth
-# sg13g2_slgcp_1 is too weak to drive a wide net, so each gate drives only its branch's root buffer beside it.
+# Build the branches below the clock gates
 set gates {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $gate_master} {
@@ -247,48 +447,19 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set gated_depth [branch_depth [tcl::mathfunc::max {*}[lmap inst $gates {
-    llength [net_loads [[$inst findITerm GCLK] getNet]]
-}]]]
-set tree_nets {}
+set branch_masters [dict create]
+set gate_sinks [dict create]
+set depths [dict create]
 foreach inst $gates {
-    set output [[$inst findITerm GCLK] getNet]
-    set loads [located_loads $output]
-    foreach load $loads {
-        [lindex $load 0] disconnect
-    }
-    [lindex [build_branch [$inst getName]_clk $loads $gated_depth] 0] connect $output
+    set loads [located_loads [[$inst findITerm GCLK] getNet]]
+    dict set gate_sinks [$inst getName] $loads
+    dict incr depths [build_gated_branch $inst $loads]
 }
-progress "[llength $tree_nets] buffers in [llength $gates] gated branches of $gated_depth stages"
-
-# Delay the clock of the stage-one butterfly registers
-# Their data comes from the input FIFO's read multiplexer through about 45 gates, which missed setup by up
-# to 0.34 ns at the slow corner on the routed layout, while the paths that they launch kept 0.45 ns. Each
-# buffer between a copy of their clock gate and its branch moves their edge 0.12 to 0.15 ns later at the
-# slow corner, with placement estimates as on the extracted layout. Four made these registers
-# the latest sinks, 0.64 ns after the earliest, over the block's skew limit of 0.6 ns; three stay within it,
-# and the read-select registers that launch these paths are clocked one buffer earlier instead (below).
-# The repairs below see the skewed tree. The derivative's butterfly registers launch its closest paths into the
-# stage-one multipliers (+0.15 ns after the tree with three buffers, against +0.46 ns into them), so it takes
-# two (CLOCK_SKEW_STAGES in the flow settings).
-set skewed_gates {*u_front.u_stage_one.u_gate_butterfly.u_gate*}
-set skew_stages $::env(CLOCK_SKEW_STAGES)
-set skewed 0
-foreach inst $gates {
-    if {![string match $skewed_gates [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    lassign [[$inst findITerm GCLK] getAvgXY] found x y
-    for {set stage 0} {$stage < $skew_stages} {incr stage} {
-        set net [insert_clock_driver [$inst getName]_skew_$stage $delay_master $x $y $net [net_loads $net]]
-    }
-    incr skewed
+set built [tcl::mathop::+ 0 {*}[dict values $branch_masters]]
+progress "$built buffers below [llength $gates] clock gates ([join [lmap {k v} $branch_masters {list $v $k}] {, }])"
+dict for {depth count} $depths {
+    puts "CTS $count clock gates with $depth buffer levels below them"
 }
-if {$skewed == 0} {
-    error "no clock gate matches $skewed_gates"
-}
-progress "$skewed clock gates delayed by $skew_stages buffers"
 
 # Build the tree from the trunk to the clock gates
 set tree_nets {}
@@ -323,12 +494,12 @@ foreach kind {macro register} {
     }
 }
 
-# Hang each held-back group on the nearest leaf of the tree behind a buffer at its centre
+# Hang each held-back group on the nearest leaf of the tree behind the smallest buffer for its load
 # Only the tree above the gates carries the free-running clock, so its leaves are the candidates.
 set leaf_nets [lmap net $tree_nets {
     expr {[[[$net getFirstOutput] getInst] getMaster] eq $leaf_master ? $net : [continue]}
 }]
-set group_drivers {}
+set held_drivers {}
 set index 0
 foreach entry $held_groups {
     lassign $entry kind group
@@ -349,8 +520,9 @@ foreach entry $held_groups {
     if {$best eq ""} {
         error "no leaf of the tree has room for held-back group $index"
     }
-    insert_clock_driver clk_held_$index $leaf_master $x $y $best [lmap load $group {lindex $load 0}]
-    lappend group_drivers [list $kind clk_held_$index $x $y $group]
+    set master [small_driver [estimated_load $x $y $group]]
+    insert_clock_driver clk_held_$index $master $x $y $best [lmap load $group {lindex $load 0}]
+    lappend held_drivers [list $kind clk_held_$index $x $y $group]
     incr index
 }
 estimate_parasitics -placement
@@ -367,69 +539,118 @@ proc group_arrival {group} {
     return [expr {$sum / [llength $group]}]
 }
 
-# Mean late clock arrival at the registers that the tree reaches
-# This is the arrival that insertion delay and skew are judged on, so the groups are padded against it rather
-# than against the mean that the port budgets take.
-proc register_arrival {} {
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        if {[sta::is_clock $pin]} {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
-}
-
-# Pad each group with buffers up to its target
-# Registers aim at the gated registers' mean arrival. SRAMs aim 0.1 ns earlier, which gives their read path
-# more time and their data inputs more hold margin (their hold time is about 1 ns at the slow corner). The
-# first two rounds stop short of the target and the last rounds to the nearest buffer.
-set sram_clock_advance 0.10
-set register_mean [register_arrival]
-set pad_delay 0.12
-
-# Clock the input FIFO's read-select registers two buffers earlier
-# They launch the stage-one butterfly paths, the deepest in the block, whose capture edge is delayed above.
-# Their own data inputs kept more than 1.3 ns of setup slack, and they stay later than the earliest sinks.
-# The derivative's smaller tree would put them 0.18 ns before its earliest other sinks and over the skew limit,
-# while its paths from them kept +0.68 ns, so it does not advance them (CLOCK_REGISTER_ADVANCE).
-set advanced_registers {*u_input_fifo.read_select*}
-set register_advance $::env(CLOCK_REGISTER_ADVANCE)
-proc group_advance {group} {
+# Useful skew of a group of registers from the placed layout's slack
+# A group whose worst captured path has less than the margin and whose worst launched path has more is clocked
+# later, by the smaller of its shortfall and half the difference, so that neither side ends below the other;
+# one that launches short of the margin and captures with more is clocked earlier in the same way. The shift
+# is at most CLOCK_SKEW_MAX either way, and less where the insertion and skew limits require (below). Routing costs the longest paths more than the estimates show, which
+# the margin covers; SRAM pins and registers that capture nothing or launch nothing keep no shift.
+set skew_margin $::env(CLOCK_SKEW_MARGIN)
+set skew_max $::env(CLOCK_SKEW_MAX)
+proc group_shift {group} {
+    set capture 1e9
+    set launch 1e9
     foreach load $group {
-        if {[string match $::advanced_registers [[[lindex $load 0] getInst] getName]]} {
-            return $::register_advance
+        set name [[[lindex $load 0] getInst] getName]
+        if {![dict exists $::capture_slack $name]} {
+            return 0.0
         }
+        set capture [expr {min($capture, [dict get $::capture_slack $name])}]
+        set launch [expr {min($launch, [dict get $::launch_slack $name])}]
+    }
+    if {$capture > 1e8 || $launch > 1e8} {
+        return 0.0
+    }
+    if {$capture < $::skew_margin && $launch > $capture} {
+        return [expr {min($::skew_late, $::skew_margin - $capture, ($launch - $capture) / 2.0)}]
+    }
+    if {$launch < $::skew_margin && $capture > $launch} {
+        return [expr {-min($::skew_early, $::skew_margin - $launch, ($capture - $launch) / 2.0)}]
     }
     return 0.0
 }
 
+# Target arrival: the 90th percentile of the gated branches' mean arrivals before padding
+set gate_arrivals [lsort -real [lmap inst $gates {group_arrival [dict get $gate_sinks [$inst getName]]}]]
+set target [lindex $gate_arrivals [expr {int(0.9 * ([llength $gate_arrivals] - 1))}]]
+
+# A later shift keeps the latest branch 0.3 ns inside the insertion limit, which covers routing, and an
+# earlier one keeps the earliest within the skew limit, less 0.25 ns for the balance and the SRAMs' advance
+set skew_late [expr {max(0.0, min($skew_max, $::env(CLOCK_LATENCY_LIMIT) - 0.3 - $target))}]
+set skew_early [expr {max(0.0, min($skew_max, $::env(CLOCK_SKEW_LIMIT) - 0.25 - $skew_late))}]
+puts [format "CTS target arrival %.3f ns, useful skew at most %+.3f and %+.3f ns" $target $skew_late -$skew_early]
+
+# Branches to balance: each gate's registers, padded at the gate's clock input, and each held-back group,
+# padded at its driver's input
+set balanced {}
+foreach inst $gates {
+    set group [dict get $gate_sinks [$inst getName]]
+    lappend balanced [list gate [$inst getName] [$inst findITerm CLK] $group [group_shift $group]]
+}
+foreach entry $held_drivers {
+    lassign $entry kind name x y group
+    lappend balanced [list $kind $name [[$block findInst $name] findITerm A] $group [group_shift $group]]
+}
+set shifted [lmap entry $balanced {expr {[lindex $entry 4] != 0.0 ? [lindex $entry 1] : [continue]}}]
+progress "[llength $shifted] of [llength $balanced] branches shifted for useful skew"
+foreach entry $balanced {
+    lassign $entry kind name term group shift
+    if {$shift != 0.0} {
+        puts [format "CTS skew %-50s %3d sinks %+.3f ns" $name [llength $group] $shift]
+    }
+}
+
+# Pad each branch with buffers up to its target
+# The target is the 90th percentile of the gated branches' mean arrivals before padding, plus the branch's
+# useful skew; SRAMs
+# aim 0.1 ns earlier, which gives their read path more time and their data inputs more hold margin (their hold
+# time is about 1 ns at the slow corner). The first two rounds stop short of the target and the last rounds to
+# the nearest pad.
+set sram_clock_advance 0.10
+# Nominal delays of the pads at the slow corner with one clock pin as load (Liberty tables)
+set pad_delays {0.60 0.32 0.24 0.14}
 foreach round {1 2 3} {
     set padded 0
-    foreach entry $group_drivers {
-        lassign $entry kind name x y group
-        set target [expr {$register_mean - ($kind eq "macro" ? $sram_clock_advance : [group_advance $group])}]
-        set arrival [group_arrival $group]
-        set count [expr {int(floor(($target - $arrival) / $pad_delay + ($round == 3 ? 0.5 : 0.0)))}]
-        for {set pad 0} {$pad < $count} {incr pad} {
-            set input [[$block findInst $name] findITerm A]
-            set net [$input getNet]
-            insert_clock_driver ${name}_pad_${round}_$pad $delay_master $x $y $net [list $input]
-            incr padded
+    foreach entry $balanced {
+        lassign $entry kind name term group shift
+        set aim [expr {$target + $shift - ($kind eq "macro" ? $sram_clock_advance : 0.0)}]
+        set need [expr {$aim - [group_arrival $group]}]
+        lassign [$term getAvgXY] found x y
+        set pad 0
+        foreach master $pad_masters delay $pad_delays {
+            # The last round rounds to the nearest of the smallest pad
+            set fit [expr {$round == 3 && $master eq [lindex $pad_masters end] ? $delay / 2.0 : $delay}]
+            while {$need >= $fit} {
+                insert_clock_driver ${name}_clkpad_${round}_$pad $master $x $y [$term getNet] [list $term]
+                set need [expr {$need - $delay}]
+                incr pad
+                incr padded
+            }
         }
     }
     estimate_parasitics -placement
-    progress "round $round padded the held-back groups with $padded buffers"
+    progress "round $round padded the branches with $padded buffers"
 }
-foreach entry $group_drivers {
-    lassign $entry kind name x y group
-    puts [format "CTS %-14s %2d %-8s pins at %.3f ns, registers' mean %.3f ns" $name [llength $group] $kind \
-        [group_arrival $group] $register_mean]
+set arrivals [lmap entry $balanced {group_arrival [lindex $entry 3]}]
+puts [format "CTS branch arrivals %.3f to %.3f ns, target %.3f ns" [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] $target]
+
+# Clock buffers by cell
+proc count_clock_buffers {label} {
+    set counts [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk* [$inst getName]] || [string match *_clk* [$inst getName]]} {
+            dict incr counts [[$inst getMaster] getName]
+        }
+    }
+    puts "CTS clock buffers $label: [tcl::mathop::+ 0 {*}[dict values $counts]] ([join [lmap {k v} [lsort -stride 2 $counts] {list $v $k}] {, }])"
 }
-estimate_parasitics -placement
+count_clock_buffers tree
 report_corner_slack tree
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report_dir/tree_setup_slow.rpt
+report_checks -path_delay max -scenes slow -format full_clock_expanded >> $report_dir/tree_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $report_dir/tree_hold_fast.rpt
+report_checks -path_delay min -scenes fast -format full_clock_expanded >> $report_dir/tree_hold_fast.rpt
 
 # Repair setup and hold at both corners
 # A small hold margin covers the difference between placement estimates and the extracted layout.
@@ -450,6 +671,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_corner_slack cts
+count_clock_buffers cts
 report_checks -path_delay max -scenes slow -format full_clock_expanded > $report_dir/cts_setup_slow.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded > $report_dir/cts_hold_fast.rpt
 

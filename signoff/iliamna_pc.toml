@@ -86,3 +86,9 @@ built = "build/views/iliamna_pc_slow.lib"
 [[rebuilt]]
 committed = "views/iliamna_pc_fast.lib"
 built = "build/views/iliamna_pc_fast.lib"
+
+# Full-load power of the power check's workload (release 1.3: 162.2 mW, of which the clock tree drew 28.8 mW);
+# the clock tree built for its load brings it to this goal
+[[goal]]
+figure = "power_mw"
+max = 150.0

@@ -82,3 +82,9 @@ built = "build/views_2l/iliamna_pc_2l_slow.lib"
 [[rebuilt]]
 committed = "views/iliamna_pc_2l_fast.lib"
 built = "build/views_2l/iliamna_pc_2l_fast.lib"
+
+# Full-load power of the power check's workload: the clock tree built for its load must not raise it above
+# release 1.3's figure
+[[goal]]
+figure = "power_mw"
+max = 91.8
