@@ -288,9 +288,12 @@ proc estimated_load {x y group} {
 # Register clock pins are held to 150 ps of slew at the typical corner. From the Liberty tables, the clock gate
 # (sg13g2_slgcp_1) reaches that at about 34 fF, buf_2 at 70 fF and buf_4 at 140 fF; the limits leave a fifth
 # for the estimate's error. A gate drives its sinks directly where they are at most eight and within its limit.
+# A leaf spans at most 120 um: in the derivative a leaf of four registers spread along a pin channel carried
+# 0.14 pF against an estimate under 0.11 pF and gave its registers 0.24 ns of slew at the slow corner.
 set gate_load_limit 0.028
 set driver_load_limits [list 0.055 0.11 0.22]
 set cluster_load_limit 0.11
+set leaf_span 120
 
 # Smallest driver for an estimated load
 proc small_driver {load} {
@@ -303,10 +306,11 @@ proc small_driver {load} {
 }
 
 # Split a group of located loads into the parts that one driver each can take
-# A group is split while it holds more than eight loads or its estimated load exceeds the cluster limit. A
+# A group is split while it holds more than eight loads, spans more than the span limit (in database units)
+# or its estimated load exceeds the cluster limit. A
 # group of n loads is cut across its longer side in proportion to the ceil(n / 8) parts that it needs, so that
 # the parts come out nearly full; with channel zones a group that spans zones is split by zone first.
-proc cluster_loads {group} {
+proc cluster_loads {group {span_limit 1e9}} {
     set done {}
     set pending [list $group]
     while {[llength $pending]} {
@@ -314,7 +318,7 @@ proc cluster_loads {group} {
         set pending [lrange $pending 1 end]
         set count [llength $group]
         lassign [group_centre $group] x y
-        if {$count == 1 || ($count <= 8 && ![mixed_zones $group]
+        if {$count == 1 || ($count <= 8 && ![mixed_zones $group] && [sinks_span $group] <= $span_limit
                 && [estimated_load $x $y $group] <= $::cluster_load_limit)} {
             lappend done $group
             continue
@@ -338,15 +342,18 @@ proc cluster_loads {group} {
 # Build the tree below one clock gate from its registers' placement
 # A gate with at most eight registers within its load limit drives them directly, and one with at most eight
 # beyond that limit drives them through one buffer at their centre. A larger gate's registers are clustered by
-# location into leaves of at most eight, each driven by the smallest buffer for its load at its centre, and
-# the leaves' inputs are clustered again into root groups of at most eight under a buffer each, which the
-# gate drives. Every larger gate thus has two levels below it, whatever its size, so that gated branches arrive
+# location into leaves of at most eight within leaf_span, each driven by the smallest buffer for its load at its
+# centre, and the leaves' inputs are clustered again into root groups of at most eight under a buffer each.
+# The roots stand beside the gate, so that the weak gate drives only short wires and the roots the long ones. Every larger gate thus has two levels below it, whatever its size, so that gated branches arrive
 # together and few pad buffers balance them. Returns the number of buffer levels below the gate.
-proc add_cluster_drivers {gate level groups} {
+proc add_cluster_drivers {gate level groups {at_gate 0}} {
     set inputs {}
     set index 0
     foreach group $groups {
         lassign [group_centre $group] x y
+        if {$at_gate} {
+            lassign [[$gate findITerm GCLK] getAvgXY] found x y
+        }
         set master [small_driver [estimated_load $x $y $group]]
         set name [$gate getName]_clk_${level}_$index
         insert_clock_driver $name $master [expr {$x - [$master getWidth] / 2}] $y "" \
@@ -375,8 +382,8 @@ proc build_gated_branch {gate loads} {
             set level 1
         }
     } else {
-        set leaves [add_cluster_drivers $gate 1 [cluster_loads $loads]]
-        set items [add_cluster_drivers $gate 0 [cluster_loads $leaves]]
+        set leaves [add_cluster_drivers $gate 1 [cluster_loads $loads [expr {$::leaf_span * $::dbu}]]]
+        set items [add_cluster_drivers $gate 0 [cluster_loads $leaves] 1]
         set level 2
     }
     if {[llength $items] > 8} {
@@ -574,10 +581,11 @@ proc group_shift {group} {
 set gate_arrivals [lsort -real [lmap inst $gates {group_arrival [dict get $gate_sinks [$inst getName]]}]]
 set target [lindex $gate_arrivals [expr {int(0.9 * ([llength $gate_arrivals] - 1))}]]
 
-# A later shift keeps the latest branch 0.3 ns inside the insertion limit, which covers routing, and an
-# earlier one keeps the earliest within the skew limit, less 0.25 ns for the balance and the SRAMs' advance
-set skew_late [expr {max(0.0, min($skew_max, $::env(CLOCK_LATENCY_LIMIT) - 0.3 - $target))}]
-set skew_early [expr {max(0.0, min($skew_max, $::env(CLOCK_SKEW_LIMIT) - 0.25 - $skew_late))}]
+# Shifts leave 0.3 ns of the insertion and skew limits for the spread within branches and for routing: the
+# derivative's tree read 0.563 ns of skew with 0.25 ns left
+set skew_late [expr {max(0.0, min($skew_max, $::env(CLOCK_LATENCY_LIMIT) - 0.3 - $target,
+    $::env(CLOCK_SKEW_LIMIT) - 0.3))}]
+set skew_early [expr {max(0.0, min($skew_max, $::env(CLOCK_SKEW_LIMIT) - 0.3 - $skew_late))}]
 puts [format "CTS target arrival %.3f ns, useful skew at most %+.3f and %+.3f ns" $target $skew_late -$skew_early]
 
 # Branches to balance: each gate's registers, padded at the gate's clock input, and each held-back group,
