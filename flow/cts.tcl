@@ -28,8 +28,7 @@ set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set pad_masters [lmap name {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     [ord::get_db] findMaster $name
 }]
-set small_masters [list [[ord::get_db] findMaster sg13g2_buf_2] [[ord::get_db] findMaster sg13g2_buf_4] \
-    [[ord::get_db] findMaster sg13g2_buf_8]]
+set small_masters [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {[ord::get_db] findMaster $name}]
 
 # Insert a driver after a net's source and move the net's loads to it
 # The driven net's name differs from the driver's, since a parasitics reader takes NAME:NODE for a pin of an
@@ -286,13 +285,15 @@ proc estimated_load {x y group} {
 
 # Load limits
 # Register clock pins are held to 150 ps of slew at the typical corner. From the Liberty tables, the clock gate
-# (sg13g2_slgcp_1) reaches that at about 34 fF, buf_2 at 70 fF and buf_4 at 140 fF; the limits leave a fifth
-# for the estimate's error. A gate drives its sinks directly where they are at most eight and within its limit.
+# (sg13g2_slgcp_1) gives 105 ps at 23 fF, buf_2 at 47 fF, buf_4 at 94 fF and buf_8 at 187 fF. Routing added 28% to the
+# worst clock-pin slew of release 1.3 (108 ps at the tree stage, 138 ps signed off), and limits of 28, 55 and
+# 110 fF gave 148 and 153 ps at the tree stage, so the limits aim at 90 ps there. A gate drives its sinks
+# directly where they are at most eight and within its limit.
 # A leaf spans at most 120 um: in the derivative a leaf of four registers spread along a pin channel carried
 # 0.14 pF against an estimate under 0.11 pF and gave its registers 0.24 ns of slew at the slow corner.
-set gate_load_limit 0.028
-set driver_load_limits [list 0.055 0.11 0.22]
-set cluster_load_limit 0.11
+set gate_load_limit 0.018
+set driver_load_limits [list 0.038 0.076 0.15 0.30]
+set cluster_load_limit 0.076
 set leaf_span 120
 
 # Smallest driver for an estimated load
