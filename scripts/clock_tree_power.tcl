@@ -1,15 +1,9 @@
-# Clock-tree power estimate of a layout at the clock-tree stage or later
-#
-# Reads a database at the typical corner, the corner of sign-off's power check, with placement estimates or a
-# SPEF (CLOCK_POWER_SPEF), and the flow constraints with the built tree. Activities come from a sign-off
-# activity file of the workload (CLOCK_POWER_ACTIVITY: the activity.tcl that sign-off's power check writes for
-# a layout of the same netlist): the registers, clock gates and logic take their simulated activity by name,
-# every buffer below a clock gate takes the activity of that gate's output, and the trunk, the upper tree and
-# the pads above the gates run with the clock. Prints the clock-tree buffers (instances clk* and *_clk*) by
-# cell with their internal, switching and total power, and the same for the clock gates and the registers.
+# Clock-tree power estimate
 
 source [file join [file dirname [file normalize [info script]]] .. flow backend_setup.tcl]
 
+# Read the layout at the typical corner, the corner of sign-off's power check
+# CLOCK_POWER_SPEF gives extracted parasitics; without it the estimate uses placement.
 set typical_libs [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     [file join [file dirname [file dirname $::env(SRAM_LEF)]] lib $::env(SRAM_NAME)_typ_1p20V_25C.lib]]
 foreach lib $typical_libs {
@@ -28,7 +22,10 @@ if {[info exists ::env(CLOCK_POWER_SPEF)] && $::env(CLOCK_POWER_SPEF) ne ""} {
 }
 read_built_constraints
 
-# Workload activity by name
+# Read the workload's activity by name
+# CLOCK_POWER_ACTIVITY is the activity.tcl that sign-off's power check writes for a layout of the same netlist.
+# Registers, clock gates and logic take their simulated activity; the trunk, the upper tree and the pads above
+# the gates run with the clock.
 set activity_file $::env(CLOCK_POWER_ACTIVITY)
 if {![file exists $activity_file]} {
     error "no activity file $activity_file"
@@ -40,7 +37,7 @@ if {$annotated == 0} {
     error "the activity file sets no activity"
 }
 
-# Buffers below each clock gate take the gate's output activity
+# Give the buffers below each clock gate the gate's output activity
 set block [ord::get_db_block]
 set below 0
 foreach inst [$block getInsts] {
@@ -70,7 +67,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Power by group
+# Sum power by group
+# Clock-tree buffers are the instances named clk* and *_clk*, by cell.
 set groups [dict create]
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
@@ -108,3 +106,18 @@ if {$count == 0} {
 }
 puts [format "CLOCK POWER %-28s %6d  internal %7.2f mW  switching %7.2f mW  total %7.2f mW" "clock-tree buffers" $count \
     [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$total * 1e3}]]
+
+# Worst clock-pin slew at the typical corner, which sign-off holds to 150 ps
+set worst 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+if {$worst_pin eq ""} {
+    error "no clock-pin slew found"
+}
+puts [format "CLOCK SLEW worst %.1f ps at %s, typical corner, %s" [expr {$worst * 1e3}] $worst_pin $parasitics]

@@ -43,7 +43,11 @@ def main():
     sums = OrderedDict((g, [0, 0.0, 0.0, 0.0]) for g in GROUPS)
     clock_cells = Counter()
     rows = 0
-    with open(path, newline="") as table:
+    try:
+        table = open(path, newline="")
+    except OSError as error:
+        sys.exit(f"{path}: {error.strerror}")
+    with table:
         reader = csv.DictReader(table, delimiter="\t")
         expected = {"instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"}
         if not reader.fieldnames or not expected <= set(reader.fieldnames):
