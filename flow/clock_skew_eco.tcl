@@ -78,6 +78,28 @@ set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 puts [format "SKEW sinks %.3f to %.3f ns" $earliest $latest]
 
+# Choose the drivers of clock pins whose slew is too high
+# Sign-off holds clock pins to 150 ps at the typical corner, and the kit's transition tables run about 1.54
+# times slower at the slow corner, so a pin over 200 ps there has little margin. Routing round a memory strip
+# gave three registers in a pin channel 170 ps at the typical corner on the first layout with the small tree.
+# A buffer driving them takes the next drive strength; a clock gate that drives them directly gets a buf_4
+# beside it.
+set slew_limit 0.20
+set upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set slow_drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $slew_limit} {
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [[$net getFirstOutput] getInst]
+    dict set slow_drivers [$driver getName] $driver
+    puts [format "SKEW slew %.3f ns at %s, driven by %s (%s)" $slew [get_full_name $pin] [$driver getName] \
+        [[$driver getMaster] getName]]
+}
+puts "SKEW [dict size $slow_drivers] clock drivers over $slew_limit ns of slew at the slow corner"
+
 # Choose the gates whose registers end paths that miss setup
 # A gate qualifies where every register below it launches paths with more slack than the shift needs, holds
 # with more than the shift at the fast corner, and the shifted branch stays within the insertion and skew
@@ -157,14 +179,38 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Put each chosen gate's delay cell ahead of its clock input, placed and routed alone
+# Strengthen the slow clock drivers, and put each chosen gate's delay cell ahead of its clock input, placed and
+# routed alone
 # Behind the gate the cell also unloads the gate, and one buf_2 there moved the registers 0.035 ns instead of
 # its 0.14 ns. Ahead of the gate it delays the gate's own enable check as well, whose hold is judged below.
-if {[llength $chosen] > 0} {
+if {[llength $chosen] > 0 || [dict size $slow_drivers] > 0} {
     remove_fillers
     global_route -start_incremental
     set changed {}
     set added {}
+    dict for {name driver} $slow_drivers {
+        set master [[$driver getMaster] getName]
+        if {[dict exists $upsizes $master]} {
+            $driver swapMaster [[ord::get_db] findMaster [dict get $upsizes $master]]
+            lappend added $driver
+            lappend changed [[$driver findITerm A] getNet] [[$driver findITerm X] getNet]
+            puts "SKEW $name from $master to [dict get $upsizes $master]"
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            set gclk [$driver findITerm GCLK]
+            set net [$gclk getNet]
+            lassign [$gclk getAvgXY] found x y
+            set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+                    [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+                -buffer_name ${name}_clk_eco_slew -net_name ${name}_clk_eco_slew_net]
+            set buffer_inst [$block findInst [get_full_name $buffer]]
+            lappend added $buffer_inst
+            lappend changed $net [[$buffer_inst findITerm X] getNet]
+            puts "SKEW buf_4 behind $name"
+        } else {
+            error "no stronger cell for clock driver $name ($master)"
+        }
+    }
     foreach entry $chosen {
         lassign $entry inst cell
         set clock_input [$inst findITerm CLK]
@@ -211,12 +257,12 @@ if {[llength $chosen] > 0} {
     set drc_count [regexp -all {violation type} [read $report]]
     close $report
     set routed [design_is_routed]
-    puts "SKEW [llength $added] delay cells: drc violations $drc_count, antenna violations $antenna_count, all nets routed $routed"
+    puts "SKEW [llength $added] cells placed or resized: drc violations $drc_count, antenna violations $antenna_count, all nets routed $routed"
     if {$drc_count > 0 || $antenna_count > 0 || !$routed} {
         error "the skew cells' route ends with $drc_count violations and $antenna_count antenna violations"
     }
 } else {
-    puts "SKEW no clock gate qualifies; the layout is unchanged"
+    puts "SKEW no clock driver is too slow and no clock gate qualifies; the layout is unchanged"
 }
 save_stage 9_skew.odb
 progress "done"
