@@ -5,10 +5,11 @@ Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
 The ports, stream formats and handshakes are given in the interface description, and the function and the physical plan in the specification.
 
-Release 1.3 hands over this block with the layout of release 1.2 and, beside it, the two-lane derivative iliamna_pc_2l (`Two-lane derivative iliamna_pc_2l`_).
-Both are signed off: sign-off passes, every own check passes, and nothing is open. The block's known limits are listed under `Known limits`_.
+Release 1.4 hands over this block with a clock tree built for its load, which brings its power at full load to 146.2 mW (162.2 mW in release 1.3).
+It is signed off: sign-off passes, every own check passes, and its known limits are listed under `Known limits`_.
+The two-lane derivative iliamna_pc_2l (`Two-lane derivative iliamna_pc_2l`_) is described as release 1.3 handed it over; its release 1.4 build misses its own clock report and is not handed over.
 Every figure in these notes names the run that measured it.
-The four-lane figures come from run *Release 1.2 run from a clean checkout*, made from a clean checkout of commit ba89486; run *Release 1.3 runs from clean checkouts* rebuilt the same layout byte for byte from a clean checkout of commit 06e3d22, and its sign-off and clock report gave the same figures; its stalled power read 5.7% and 5.6% of full load.
+The four-lane figures come from run *Clock tree built for its load*, the four-lane build at commit 51422a1, unless a row names another run.
 
 
 Placement and orientation
@@ -61,6 +62,8 @@ The regions below are fixed by the floorplan, and the LEF abstract gives the exa
 The middle band lies between the inner SRAM strips of the north and south pairs, and the stream pins face the logic that uses them.
 Within these regions the pins move from run to run.
 
+Release 1.4 did not change the floorplan or the placement stages, so the positions below, measured on the layout of run *Release 1.2 run from a clean checkout*, were not measured again.
+
 .. list-table:: Pin positions on the layout of run *Release 1.2 run from a clean checkout* (pin centres)
    :header-rows: 1
 
@@ -83,8 +86,9 @@ Clock
 
 clk enters near the southwest corner.
 A trunk of strong buffers runs from the pin north along the west corridor and east along the middle band to the centre of the core, and a tree of four buffer stages reaches the clock gates.
-Each gate is cloned by location so that its registers span at most 250 um, and every gate drives three buffer stages, so every gated register sits at the same depth.
-The SRAM clock pins and the few ungated registers are tapped at the gated registers' mean arrival, the SRAM pins 0.1 ns earlier.
+Each gate is cloned by location so that its registers span at most 250 um.
+A gate with more than eight registers drives root buffers beside it, which drive leaves of at most eight registers within 120 um, each leaf under the smallest buffer for its load; a gate with a few close registers drives them directly.
+Delay cells ahead of the gates balance the branches to a common arrival, and the SRAM clock pins and the few ungated registers are tapped at that arrival, the SRAM pins 0.1 ns earlier.
 
 The port budgets are counted from the mean clock arrival at the block's registers.
 Your clock tree must therefore deliver the launching and capturing edges of the neighbouring blocks balanced to clk plus this mean insertion delay at each corner.
@@ -101,37 +105,38 @@ Use the figures of the models that you receive, and the table below for planning
      - Fast
      - Source
    * - mean arrival at the registers (insertion delay to balance)
-     - 2.030 ns
-     - 1.324 ns
-     - 0.917 ns
-     - run *Release 1.2 run from a clean checkout*, sign-off ``clocks``
+     - 2.052 ns
+     - 1.325 ns
+     - 0.911 ns
+     - sign-off ``clocks``
    * - largest insertion delay over every sink (limit 2.7 ns)
-     - 2.484 ns
+     - 2.510 ns
      - not measured
      - not measured
-     - run *Release 1.2 run from a clean checkout*, ``make clock-report``
+     - ``make clock-report``
    * - insertion delay at the SRAM clock pins
-     - 2.061 to 2.208 ns
+     - 1.944 to 2.116 ns
      - not measured
      - not measured
-     - run *Release 1.2 run from a clean checkout*, ``make clock-report``
+     - ``make clock-report``
    * - skew over every sink, SRAM pins included (limit 0.6 ns)
-     - 0.526 ns
+     - 0.566 ns
      - not measured
      - not measured
-     - run *Release 1.2 run from a clean checkout*, ``make clock-report``
+     - ``make clock-report``
    * - skew at the port registers
-     - 0.146 ns
-     - 0.085 ns
-     - 0.054 ns
-     - run *Release 1.2 run from a clean checkout*, sign-off ``clocks`` (port_skew)
+     - 0.194 ns
+     - 0.130 ns
+     - 0.091 ns
+     - sign-off ``clocks`` (port_skew)
    * - largest clock-pin slew (limit 150 ps)
      -
-     - 138 ps
+     - 130 ps
      -
-     - run *Release 1.2 run from a clean checkout*, sign-off ``clocks``
+     - sign-off ``clocks``
 
-The stage-one butterfly registers are clocked about 0.32 ns after the other registers on purpose (three delay buffers of 0.12 to 0.15 ns each; their mean arrival is 2.445 ns at the slow corner, against 2.126 ns for the other registers), as useful skew for the path that feeds them from the input FIFO, and they are the latest sinks. The input FIFO's read-select registers, which launch most of that path, are tapped two pad buffers short of the registers' mean and arrive at 1.974 to 1.986 ns.
+Some branches are clocked early or late on purpose, as useful skew: the clock-tree stage moves a gate's registers later where they capture paths with less than 0.6 ns of placed setup slack and launch paths with more, and earlier in the converse case, by at most 0.3 ns.
+In this layout 52 of 386 branches are moved, among them the stage-one butterfly gate and its copies by +0.21 to +0.30 ns, for the path that feeds them from the input FIFO; they are among the latest sinks.
 None of them is a port register, so the port budgets do not see it.
 
 The insertion delay and skew limits of the specification are held at the slow corner, where the tree is slowest.
@@ -275,11 +280,11 @@ The block is checked from its TopMetal1 pins down to the cells.
    * - Share
      - Drop per rail
      - Source
-   * - block, TopMetal1 pins to the cells, at the workload's power (162.2 mW)
-     - 0.070% (0.83 mV)
-     - run *Release 1.2 run from a clean checkout*, sign-off ``ir`` and ``power``
+   * - block, TopMetal1 pins to the cells, at the workload's power (146.2 mW)
+     - 0.075% (0.90 mV)
+     - sign-off ``ir`` and ``power``
    * - left for the chip, pads to the block's TopMetal1 pins
-     - 2.93% (35.2 mV)
+     - 2.92% (35.1 mV)
      - 3% less the block's drop, of the 1.2 V supply
 
 Budget the chip's grid over the block within the second row.
@@ -346,8 +351,8 @@ The slow file carries 12% more capacitance and the fast file 12% less, which is 
    * - sign-off ``parasitics``
      - every loaded net of the layout annotated at each corner
 
-Run *Release 1.2 run from a clean checkout* passed drc, lvs, equiv, gatesim and parasitics, and the release sign-off passed ``rebuilt`` on the views that it built.
-``make check-views`` on its views passed: the abstract has every pin on its edge and layer, and each model's 27 port slacks lie within 0.9 ps of flat timing.
+The four-lane build of run *Clock tree built for its load* passed drc, lvs, equiv, gatesim, parasitics and ``rebuilt`` on the views that it built.
+``make check-views`` on its views passed: the abstract has every pin on its edge and layer, and each model's 27 port slacks lie within 0.7 ps (slow) and 0.9 ps (fast) of flat timing.
 
 
 Measured behaviour
@@ -366,23 +371,25 @@ The specification asks for three figures beside the sign-off checks.
    * - processing latency, stalls excluded
      - constant, at most 28 cycles
      - 22 cycles, spread 0 over every testbench run
-     - run *Release 1.2 run from a clean checkout*, testbench (bench_latency_cycles, latency_spread)
+     - testbench (bench_latency_cycles, latency_spread)
    * - stall response
      - every pipeline register and all eight SRAM enables frozen in the cycle after a waiting beat meets m_axis_tready low
-     - 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist
-     - run *Release 1.2 run from a clean checkout*, ``make check-stall``
+     - 6,019 registers and 8 SRAMs held in 2,655 frozen cycles of the final netlist, with 182 to 198 freezes and releases in each cycle of the slot
+     - ``make check-stall``
    * - standard-cell power at full load, slow corner
      -
-     - 101.5 mW
-     - run *Release 1.2 run from a clean checkout*, ``make check-power``
+     - 88.7 mW (101.5 mW in release 1.2)
+     - ``make check-power``
    * - standard-cell power while stalled, slow corner
      - at most 15% of full load
-     - 5.88 mW, 5.8% of full load
-     - run *Release 1.2 run from a clean checkout*, ``make check-power``
+     - 6.58 mW, 7.4% of full load (5.88 mW, 5.8% in release 1.2)
+     - ``make check-power``
    * - standard-cell power while stalled, typical corner
      - at most 15% of full load
-     - 5.7% of full load
-     - run *Release 1.2 run from a clean checkout*, ``make check-power``
+     - 7.4% of full load
+     - ``make check-power``
+
+The stalled power rose while the power at full load fell, because a stall stops only the gated branches of the clock tree: the trunk, the levels above the gates and the delay cells ahead of them keep running.
 
 The latency counts from the input handshake to the first beat of the vector, for a sample whose slot starts in the cycle after its handshake.
 Range-gate alignment can use it as a constant offset.
@@ -409,11 +416,12 @@ Both flags stay set until reset, so watch them at the top.
 Known limits
 ------------
 
-* Setup closes with +0.039 ns at the slow corner, and the skew over every clock sink is 0.526 ns against the specification's 0.6 ns. The stage-one butterfly paths keep little setup margin, since the useful skew between them and the paths that they launch is set in steps of one buffer (0.12 to 0.15 ns).
+* Setup closes with +0.091 ns at the slow corner, and the skew over every clock sink is 0.566 ns against the specification's 0.6 ns. The useful skew is set in steps of one delay cell (0.14 to 0.60 ns at the slow corner), and the routed tree's arrivals differ from the clock-tree stage's estimates by up to 0.25 ns in places (the derivative's butterfly branch), so the margin to the skew limit is small.
+* The worst clock-pin slew is 130 ps against 150 ps at the typical corner, on lane-1 registers in a pin channel whose leaf buffer the stage after the ECO strengthened.
 * The sections above cover the four-lane block. The two-lane derivative has its own section, `Two-lane derivative iliamna_pc_2l`_, with its own known limits.
 * The largest insertion delay and the skew over every sink are measured at the slow corner only. At the typical and fast corners only the mean arrival at the registers is measured.
 * Capture in scan mode is not timed as a mode of its own, and a change of scan_en or test_mode is not timed by sign-off.
-* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release GDS and found no marker (run *Release 1.2 run from a clean checkout*).
+* Sign-off runs the kit's main DRC rules. The extra rules were run once on the release 1.4 GDS and found no marker in 862 rules; the SRAMs are black boxes to both rule sets, and density was not checked.
 * The IR drop is static, at the power of the sustained run.
 
 
@@ -425,7 +433,9 @@ Its ports, stream formats, modes, reset, port budgets and arithmetic are those o
 The interface description lists what differs at the ports, and the specification's section *Two-lane derivative* gives the slot, latency, address maps and obligations.
 
 Release 1.3 signs it off: sign-off passes, every own check passes, and nothing is open.
-Every figure in this section comes from run *Release 1.3 runs from clean checkouts*, whose derivative build ran from a clean checkout of commit 06e3d22.
+Every figure in this section comes from run *Release 1.3 runs from clean checkouts*, whose derivative build ran from a clean checkout of commit 06e3d22, and describes that layout and its views.
+Release 1.4's build of the derivative (run *Clock tree built for its load*) passes sign-off at 82.6 mW against 91.8 mW, but its own clock report reads an insertion delay of 2.719 ns against 2.7 ns and a skew of 0.706 ns against 0.6 ns, at the stage-one butterfly registers; it is not handed over.
+The views committed with release 1.4 are those of that build, so use the views of release 1.3 (commit 760d55b) with the layout described here.
 
 .. image:: layout_2l.png
    :alt: Routed layout of iliamna_pc_2l

@@ -621,9 +621,12 @@ The farthest sinks, at the far ends of the northeast pin channel, are about 3.2 
 SRAM clock pins may be tapped slightly early, which helps both their read path and the 1 ns hold time of their data inputs at the slow corner.
 
 Clock gating uses one pc_clock_gate for each pipeline stage of each unit, placed high in the tree, so that a frozen pipeline stops most of its clock tree.
-The gate cell is a weak driver and the kit limits fanout to 8 on clock nets too, so each gate drives one strong buffer placed beside it.
+The gate cell is a weak driver and the kit limits fanout to 8 on clock nets too.
+A gate with a few close registers drives them directly, and a larger gate drives root buffers placed beside it, each of which drives leaves of at most eight nearby registers.
+Every buffer below a gate is the smallest that keeps its clock pins' slew in bounds, and strong buffers are used only in the trunk and in the levels above the gates, so that the tree's power follows its load.
 The FIFO entries and the configuration registers are gated by their own write enables.
 Standard-cell power while stalled must be at most 15% of the power at full load, from the sustained run's activity.
+The four-lane block's power at full load, from the same activity, must be at most 150 mW.
 
 The stall net starts at the stall flop beside the east edge and reaches a few hundred clock-gate enables and eight SRAM enable gates in one cycle.
 It is buffered as a planned tree, and the flop may be duplicated beside the east edge if the tree needs it.
@@ -746,6 +749,7 @@ The stream pins are on the west and east edges in the band above the pairs, the 
 **Clock, grid and scan.**
 The clock plan is that of the four-lane block, with a trunk from the southwest pin to the centre of the core.
 The farthest sinks are about 2.9 mm of Manhattan distance from the pin, so the same limits of 2.7 ns insertion delay and 0.6 ns skew apply.
+Its power at full load must not exceed 91.8 mW, its figure in release 1.3.
 The grid, its layers and the empty TopMetal2 are as in the four-lane block.
 Scan uses the same ports, with eight chains stitched by location, each about 840 flip-flops long.
 

@@ -220,7 +220,7 @@ Each prints its progress and ends with ``PASS`` or ``FAIL``.
    * - ``check-reset-x``
      - From an all-X start in a four-state simulator, on the RTL and on the netlist, that a reset of 4 cycles with the clock running leaves no X or Z on s_axis_tready, m_axis_tvalid, m_axis_tlast or the status flags, and that a result beat leaves the block
    * - ``check-stall``
-     - On the netlist under random m_axis_tready, that in every cycle after a waiting beat every pipeline register holds and every SRAM enable is low
+     - On the netlist under random m_axis_tready and then a sweep of short m_axis_tready drops aimed at each cycle of the slot in turn, that in every cycle after a waiting beat every pipeline register holds and every SRAM enable is low, that the slot cycle (from the sequencer's slot wait count and the FIFO head) follows the sequencer in every cycle, and that freezes begin and release in every cycle of the slot at least five times each
    * - ``check-power``
      - Standard-cell power over the workload run's stall window, at most 15% of the power over its load window
    * - ``check-topmetal2``

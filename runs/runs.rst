@@ -288,3 +288,27 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 1,098,137
+   * - Clock tree for its load: tree B1 at global route (release 1.3 four-lane placement)
+     - global route repair
+     - -0.442
+     - -9.491
+     - +0.096
+     - not read
+     - n/a
+     - not read
+   * - Release 1.4: four-lane block, clock tree for its load (51422a1)
+     - sign-off
+     - +0.091
+     - 0.000
+     - +0.046
+     - 0
+     - 0
+     - 1,056,699
+   * - Release 1.4: derivative, clock tree for its load (088998f), own clock report over its limits
+     - sign-off
+     - +0.064
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 887,370

@@ -5,20 +5,20 @@ iliamna_pc,bench_load_start_ns,1293.75
 iliamna_pc,bench_msps,33.333
 iliamna_pc,bench_stall_end_ns,8861.25
 iliamna_pc,bench_stall_start_ns,8501.25
-iliamna_pc,cell_area_um2,1.09814e+06
+iliamna_pc,cell_area_um2,1.0567e+06
 iliamna_pc,core_area_um2,2.9385e+06
 iliamna_pc,die_area_um2,3.01609e+06
-iliamna_pc,excepted_endpoints,1706
+iliamna_pc,excepted_endpoints,1696
 iliamna_pc,exceptions,6
-iliamna_pc,hold_slack_ns,0.040161
+iliamna_pc,hold_slack_ns,0.045752
 iliamna_pc,latency_spread,0
 iliamna_pc,max_delays_ns,47.5
 iliamna_pc,period_ns,7.5
-iliamna_pc,power_mw,162.231
-iliamna_pc,setup_slack_ns,0.039218
+iliamna_pc,power_mw,146.22
+iliamna_pc,setup_slack_ns,0.090667
 iliamna_pc,synth_cells,106328
-iliamna_pc,timed_endpoints,33211
-iliamna_pc,wire_length_um,3.24374e+06
+iliamna_pc,timed_endpoints,33206
+iliamna_pc,wire_length_um,3.21566e+06
 iliamna_pc_2l,bench_latency_cycles,26
 iliamna_pc_2l,bench_load_end_ns,16293.8
 iliamna_pc_2l,bench_load_start_ns,2493.75

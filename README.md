@@ -9,39 +9,51 @@ one flat IHP SG13G2 macro at 133.3 MHz with eight two-port 256x32 SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of the run "Release 1.2 run from a clean checkout" (in `runs/`,
-commit `ba89486`): the delay-line SRAM pairs on the west, the corner-turn pairs on the
-east, the logic in the middle band and the centre columns, the pin channels between each
-pair kept for the read-capture registers and the memories' interface cells, and the
+The routed layout of the run "Clock tree built for its load" (in `runs/`, the four-lane
+build at commit `51422a1`): the delay-line SRAM pairs on the west, the corner-turn pairs on
+the east, the logic in the middle band and the centre columns, the pin channels between
+each pair kept for the read-capture registers and the memories' interface cells, and the
 TopMetal1 supply straps running north to south. `make picture` draws it from the final
 GDS.
 
 ## Status
 
-**Release 1.3: both macros are signed off from one commit. Four-lane block `iliamna_pc`:
-figures from a clean checkout of commit `06e3d22`, whose layout is byte-identical to
-release 1.2's. Two-lane derivative `iliamna_pc_2l`: figures from a clean checkout of commit
-`06e3d22`. Each passes sign-off (SIGNOFF PASS) and every own check, `signoff run --release`
-passed for both at commit `d1e4cb4` (31 checks each, nothing open), and the pending
-list is empty.**
+**Release 1.4: the four-lane block `iliamna_pc` is signed off with a clock tree built for
+its load. Its full-load power is 146.2 mW against the goal of 150.0 mW (162.2 mW in release
+1.3), the clock-tree buffers drawing 13.8 mW instead of 28.8 mW. Sign-off passes (SIGNOFF
+PASS, 29 checks, the power goal included) and every own check passes on its final views.
+The two-lane derivative `iliamna_pc_2l`, built from the same flow, passes sign-off at
+82.6 mW (91.8 mW in release 1.3) but misses its own clock report: insertion delay 2.719 ns
+against 2.7 ns and skew 0.706 ns against 0.6 ns. It is not signed off at this commit, the
+item stands in `signoff/pending`, and release 1.3's derivative (commit `06e3d22`) stays the
+signed-off one.**
 
-Each block was built by one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of
-`06e3d22`, which built every stage from synthesis and ran the full sign-off and the own
-checks (run record "Release 1.3 runs from clean checkouts"). The commits after it change
-the derivative's committed views, documents and run records, and no input of a flow stage.
+Each block was built by `make signoff SIGNOFF_FLAGS=--record` in its own clone, pinned to
+eight threads. The clones began at commit `88a6dc2` and were pulled forward before each
+stage whose inputs a later commit changed (the clock tree, the skew stage and, at the start
+of sign-off, the views that the build had just written), ending at `51422a1` (four lanes)
+and `088998f` (derivative). Every stage's content stamp therefore matches the final flow,
+but neither block was built in one uninterrupted run from a clean checkout; the run
+record "Clock tree built for its load" lists the steps. `signoff run --release` was not
+run for release 1.4.
 
-The derivative's last change puts the skew stage's delay buffers behind the six
-butterfly gate copies whose registers end the paths that missed setup, and no longer behind
-the two whose registers were already the latest sinks: setup +0.034 ns, hold +0.022 ns,
-and the clock report's skew 0.484 ns (it was 0.675 ns with all eight buffered).
-The kit's extra DRC rules, run once on the GDS of an experiment build whose final DEF is
-byte-identical to the derivative's release build, with a copy of the
+The tree's buffers fell from 2,276 (854 of them `buf_16`) to 2,122 (26 `buf_16`) in the
+four-lane block and from 2,088 to 1,940 in the derivative. Every clock net has at most
+eight sinks, leaves of at most eight registers are driven by the smallest buffer for their
+load, and delay cells ahead of the clock gates balance the branches. The useful skew comes
+from the placed layout's slack, not from a list of gate names, and the placed timing
+survives the tree: the four-lane slack after the tree, before any repair, reads -0.131 ns
+against -2.019 ns in release 1.3. No slot clock gate was added, since the tree alone met
+the goal.
+
+The kit's extra DRC rules, run once on each block's release 1.4 GDS with a copy of the
 configuration that sets `extra_rules = true` (not committed) and `--only drc`, passed:
-862 rules, 0 markers.
+862 rules, 0 markers for each (2,410 s for the four-lane block, 2,030 s for the
+derivative). The SRAMs are black boxes to them, and density was not checked.
 
 The derivative's layout picture is in the integration notes (`doc/layout_2l.png`).
-Releases 1.3, 1.2 (commit `ba89486`), 1.1 (`4bd1d4d`) and 1.0 (`d3b7b3e`) are described in
-`doc/release.rst`.
+Releases 1.4, 1.3 (commit `06e3d22`), 1.2 (`ba89486`), 1.1 (`4bd1d4d`) and 1.0 (`d3b7b3e`)
+are described in `doc/release.rst`.
 
 The RTL is frozen at commit `ac01bb4`; the four-lane die is 2127.00 x 1418.00 um and the
 core 2106.72 x 1394.82 um, fixed from that synthesis. The derivative's die is
@@ -49,30 +61,32 @@ core 2106.72 x 1394.82 um, fixed from that synthesis. The derivative's die is
 
 ## Targets and results
 
-Figures of both blocks come from the run "Release 1.3 runs from clean checkouts" (flow,
-sign-off and own checks of each block from a clean checkout of commit `06e3d22`); the
-four-lane layout is byte-identical to release 1.2's. Slack is with extracted parasitics, 5% derates and the
-specification's uncertainty.
+Figures of both blocks come from the run "Clock tree built for its load" (the release 1.4
+builds, four lanes at `51422a1`, derivative at `088998f`). The derivative's build misses its
+own clock report and is not signed off; release 1.3's derivative figures are in
+`doc/release.rst`. Slack is with extracted parasitics, 5% derates and the specification's
+uncertainty.
 
-| Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes) | Source |
+| Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes), release 1.4 build | Source |
 | --- | --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.039 ns (slow, func), hold +0.040 ns (fast), +0.062 ns (slow) | setup +0.034 ns (slow, func), hold +0.022 ns (fast), +0.134 ns (slow) | sign-off `slack` |
-| Scan shift mode | 40 ns | setup +16.39 ns, hold +0.051 ns | setup +16.98 ns, hold +0.022 ns | sign-off `slack` |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.091 ns (slow, func), hold +0.046 ns (fast), +0.142 ns (slow) | setup +0.064 ns (slow, func), hold +0.038 ns (fast), +0.164 ns (slow) | sign-off `slack` |
+| Scan shift mode | 40 ns | setup +16.08 ns, hold +0.058 ns | setup +16.89 ns, hold +0.038 ns | sign-off `slack` |
 | Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
-| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.146 ns | met, skew at the port registers 0.156 ns | sign-off `sdc`, `slack`, `clocks` |
-| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.061 to 2.208 ns | 2.491 ns, SRAM pins 2.122 to 2.302 ns | own `clock-report` |
-| Clock skew | at most 0.6 ns, SRAM pins included | 0.526 ns (1.958 to 2.484 ns) | 0.484 ns (2.006 to 2.491 ns); clock-pin slew at most 116.4 ps | own `clock-report` |
-| Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 1,338 frozen cycles of the final netlist | 5,196 registers and 4 SRAMs held in 959 frozen cycles of the final netlist | own `check-stall` |
-| Stalled power | at most 15% of full load | 5.7% at slow, 5.6% at typical (final netlist with parasitics) | 8.0% at slow, 8.0% at typical (final netlist with parasitics) | own `check-power` |
+| Power at full load | four lanes at most 150.0 mW; two lanes at most 91.8 mW | 146.2 mW, of which clock-tree buffers 13.8 mW (release 1.3: 162.2 and 28.8 mW) | 82.6 mW, of which clock-tree buffers 9.6 mW (release 1.3: 91.8 and 18.2 mW) | sign-off `power`, `goals`; `make power-table` |
+| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.194 ns | met, skew at the port registers 0.154 ns | sign-off `sdc`, `slack`, `clocks` |
+| Clock insertion delay | at most 2.7 ns | 2.510 ns, SRAM pins 1.944 to 2.116 ns | **2.719 ns, over the limit**, SRAM pins 2.118 to 2.267 ns | own `clock-report` |
+| Clock skew | at most 0.6 ns, SRAM pins included | 0.566 ns (1.944 to 2.510 ns); clock-pin slew at most 129.6 ps | **0.706 ns (2.014 to 2.719 ns), over the limit**; clock-pin slew at most 102.6 ps | own `clock-report`, sign-off `clocks` |
+| Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 2,655 frozen cycles of the final netlist; 182 to 198 freezes and releases in each slot cycle | 5,196 registers and 4 SRAMs held in 1,209 frozen cycles; 13 to 43 freezes and releases in each slot cycle | own `check-stall` |
+| Stalled power | at most 15% of full load | 7.4% at slow, 7.4% at typical (final netlist with parasitics) | 10.3% at slow, 10.4% at typical | own `check-power` |
 | Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | 1749 x 1166 um, 54.20% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.070% (0.83 mV) at 162.2 mW | 0.062% (0.75 mV) at 91.8 mW | sign-off `ir`, `power` |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over; largest read-data load 7.6 fF (limit 64 fF) | none over; largest read-data load 9.8 fF (limit 64 fF) | sign-off `electrical` |
-| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on release 1.2's identical layout, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on the release layout, 862 rules, 0 markers | sign-off `drc`, `lvs` |
+| Static IR drop | at most 3% per rail | 0.075% (0.90 mV) at 146.2 mW | 0.063% (0.75 mV) at 82.6 mW | sign-off `ir`, `power` |
+| Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock nets too | none over | none over | sign-off `electrical` |
+| DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on this GDS, 862 rules, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on this GDS, 862 rules, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840, 840 and 6 x 839) shift correctly on the final netlist | own `check-scan` |
-| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks | LEF abstract checked; both Liberty models within 0.7 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
+| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | LEF abstract checked; both Liberty models within 0.7 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,048 logic cells, 7,539 registers | 43,277 logic cells, 6,716 registers | sign-off `size` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
 
@@ -108,11 +122,13 @@ two-lane derivative:
 | `make cases` | regenerate the testbench vectors in `tests/cases/` from the model |
 | `make bench` | lock, design and testbench checks |
 | `make placed` | synthesis, floorplan, power grid, placement, repair |
-| `make finish` | clock tree, global route and its repair, routing, the ECO on the routed layout, final database and GDS |
+| `make finish` | clock tree, global route and its repair, routing, the ECO and the skew stage on the routed layout, final database and GDS |
 | `make views` | every hand-off view of the final layout, in `build/views/` (`build/views_2l/` for the derivative) |
 | `make check-views` | the LEF abstract, and each Liberty model's port slacks against flat timing (within 10 ps) |
 | `make signoff` | everything from a clean checkout, the full sign-off and the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks` | the project's own checks on the final views |
+| `make clock-power-cts` | clock-tree power of the tree stage's database, estimated with the workload's activity from a sign-off activity file (`CLOCK_POWER_ACTIVITY`) |
+| `make power-table` | power by group of cells (SRAMs, registers, clock-tree buffers, clock gates, other) from the full sign-off's power report |
 | `make sram-report` | read paths, read-data pin loads and write-pin hold of the SRAMs at placement or global route |
 
 The flow stages and their databases under `build/flow/lanes4/` (`build/flow/lanes2/` for
@@ -120,8 +136,10 @@ the derivative) are: floorplan (`2_`),
 power grid (`3_`), global placement with the read-capture registers held beside their
 SRAM pins and the channel middles blocked (`4_`), repair (`5_`), detailed placement
 (`6_`), clock tree (`7_`), global route and its repair (`8_global_repair`), routing
-(`9_route`), the ECO on the routed layout (`9_eco`), for the derivative the delay buffers
-behind six of its butterfly gate copies (`9_skew`), and the final database (`10_final`).
+(`9_route`), the ECO on the routed layout (`9_eco`), the skew stage, which puts a delay
+cell ahead of each clock gate whose registers still end paths that miss setup (`9_skew`,
+`flow/clock_skew_eco.tcl`; it leaves the layout unchanged where none does), and the final
+database (`10_final`).
 Each stage is redone when the content of its scripts or settings changes, and the thread
 count is pinned at eight, so a run repeats exactly.
 
@@ -130,11 +148,9 @@ Results go to `build/`, which may be a link to a cache folder.
 The derivative's settings differ from the four-lane block's only where its floorplan
 needs it: the die height, the sequencer held beside the FIFO during placement, the
 corridor beside its corner-turn pair kept free of cells, soft blockages over its pin
-channels' open rows between the read-capture registers, channel zones and no butterfly
-skew buffers in its clock tree, its global-route reserves, the ECO's check for room beside
-a driver, and a stage after the ECO that puts two delay buffers behind six of the eight
-stage-one butterfly gate copies, those whose registers the tree clocks earliest (`9_skew`,
-`flow/clock_skew_eco.tcl`). Each is set in its own branch of
+channels' open rows between the read-capture registers, channel zones in its clock tree,
+its global-route reserves and the ECO's check for room beside a driver. Each is set in its
+own branch of
 `flow/flow.mk` or `flow/backend.mk`, with the reason in the script that uses it.
 
 ## Layout of the repository
