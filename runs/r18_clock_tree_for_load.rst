@@ -308,11 +308,13 @@ Not done or not checked
 
 * Neither block was built in one uninterrupted run from a clean checkout of its final
   commit (see "Release builds"), and ``signoff run --release`` was not run.
-* The derivative misses its own clock report, as above. A build of it whose tree shifts
-  by at most 0.15 ns (``CLOCK_SKEW_MAX``, a setting of its own), leaving the rest to the
-  skew stage on the routed layout, was started from the same placement and had not
-  finished when this record was written; at global route it read -0.485 ns before repair
-  against -0.632 ns with the 0.30 ns shift.
+* The derivative misses its own clock report, as above. A trial build of it from the same
+  placement, with the tree's shift held to 0.15 ns by a derivative setting of
+  ``CLOCK_SKEW_MAX`` (not committed) so that the skew stage on the routed layout, which
+  reads the extracted arrivals, adds what setup still needs, read -0.485 ns before repair
+  and -0.224 ns after it at global route (TNS -1.44 ns), against -0.632 and -0.259 ns with
+  the 0.30 ns shift. Its routing had not finished when the session's time ran out, so
+  neither its clock report nor its timing after routing is known.
 * The stalled power rose in both blocks while full load fell (review row P4); both stay
   within 15%.
 * The tree stage's clock-power figures are estimates from release 1.3's activity, whose
