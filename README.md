@@ -136,10 +136,10 @@ the derivative) are: floorplan (`2_`),
 power grid (`3_`), global placement with the read-capture registers held beside their
 SRAM pins and the channel middles blocked (`4_`), repair (`5_`), detailed placement
 (`6_`), clock tree (`7_`), global route and its repair (`8_global_repair`), routing
-(`9_route`), the ECO on the routed layout (`9_eco`), the skew stage, which puts a delay
-cell ahead of each clock gate whose registers still end paths that miss setup (`9_skew`,
-`flow/clock_skew_eco.tcl`; it leaves the layout unchanged where none does), and the final
-database (`10_final`).
+(`9_route`), the ECO on the routed layout (`9_eco`), the skew stage, which strengthens
+clock drivers whose pins are too slow and puts a delay cell ahead of each clock gate whose
+registers still end paths that miss setup (`9_skew`, `flow/clock_skew_eco.tcl`; it leaves
+the layout unchanged where neither is found), and the final database (`10_final`).
 Each stage is redone when the content of its scripts or settings changes, and the thread
 count is pinned at eight, so a run repeats exactly.
 
