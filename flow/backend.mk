@@ -91,9 +91,10 @@ $(STAGE_DIR)/9_route.odb: $(STAGE_DIR)/8_global_repair.odb $(STAMP_DIR)/route.sh
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_route.odb $(STAMP_DIR)/eco.sha
 	$(call run_backend,eco,ECO_INPUT_ODB=$< ECO_OUTPUT_ODB=$(@F) $(ECO_ENV),$(FLOW_DIR)/eco.tcl)
 
-# Useful skew on the routed layout: a delay cell behind each clock gate whose registers still end paths that
-# miss setup after the ECO, where their launched paths, their hold and the clock limits allow it
-# (flow/clock_skew_eco.tcl); with no such gate the layout passes through unchanged
+# Clock fixes on the routed layout (flow/clock_skew_eco.tcl): a stronger cell for each clock driver whose pins
+# are too slow, and a delay cell ahead of each clock gate whose registers still end paths that miss setup after
+# the ECO, where their launched paths, their hold and the clock limits allow it; with neither the layout passes
+# through unchanged
 SKEW_ENV = CLOCK_LATENCY_LIMIT=$(CLOCK_LATENCY_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
 $(eval $(call stamp_rule,skew,$(FLOW_DIR)/clock_skew_eco.tcl $(FLOW_DIR)/eco.tcl $(BACKEND_SETUP) $(SDC_SOURCES),$(BACKEND_THREADS) METAL2_RESERVE=$(METAL2_RESERVE) METAL3_RESERVE=$(METAL3_RESERVE) $(SKEW_ENV)))
 $(STAGE_DIR)/9_skew.odb: $(STAGE_DIR)/9_eco.odb $(STAMP_DIR)/skew.sha
