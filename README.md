@@ -41,9 +41,9 @@ The tree's buffers fell from 2,276 (854 of them `buf_16`) to 2,122 (26 `buf_16`)
 four-lane block and from 2,088 to 1,940 in the derivative. Every clock net has at most
 eight sinks, leaves of at most eight registers are driven by the smallest buffer for their
 load, and delay cells ahead of the clock gates balance the branches. The useful skew comes
-from the placed layout's slack, not from a list of gate names, and the placed timing
-survives the tree: the four-lane slack after the tree, before any repair, reads -0.131 ns
-against -2.019 ns in release 1.3. No slot clock gate was added, since the tree alone met
+from the placed layout's slack, not from a list of gate names, and most of the placed
+timing survives the tree: the four-lane slack after the tree, before any repair, reads
+-0.131 ns (+0.264 ns after placement) against -2.019 ns in release 1.3. No slot clock gate was added, since the tree alone met
 the goal.
 
 The kit's extra DRC rules, run once on each block's release 1.4 GDS with a copy of the
