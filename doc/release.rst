@@ -132,7 +132,7 @@ Open
 
 The derivative's build at this commit passes sign-off (SIGNOFF PASS, 29 checks) and every own check but the clock report, and is therefore not signed off.
 Its butterfly registers, which the clock-tree stage shifted 0.30 ns later as useful skew, arrive 0.25 ns later on the routed layout than the stage estimated, which puts them over the insertion limit and the skew limit.
-The item stands in ``signoff/pending`` as ``iliamna_pc_2l:clock-report``.
+The item stands in ``signoff/pending`` as ``own-checks:iliamna_pc_2l:clock-report``.
 A trial build whose tree shifts the derivative by at most 0.15 ns, leaving the rest to the skew stage on the routed layout, improved its slack at global route (-0.224 ns after repair against -0.259 ns) but was not routed to the end; see the run record.
 
 Nothing is open for the four-lane block. The known limits of each block are listed in the integration notes.

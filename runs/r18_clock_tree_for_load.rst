@@ -257,7 +257,7 @@ of routed wire, where the tree stage estimated 2.47 ns for the latest sink. Stal
 on 5,196 registers and 4 SRAMs in 1,209 frozen cycles (13 to 43 freezes and releases in each
 of the eight slot cycles), stalled power 5.40 of 52.63 mW at slow (10.3%, typical 10.4%),
 scan 6,714 flip-flops in 8 chains, models within 0.7 ps. The derivative is therefore not
-signed off at this commit; ``signoff/pending`` holds ``iliamna_pc_2l:clock-report``.
+signed off at this commit; ``signoff/pending`` holds ``own-checks:iliamna_pc_2l:clock-report``.
 
 The kit's extra DRC rules ran once on each release GDS, from a copy of the sign-off
 configuration with ``extra_rules = true`` (not committed) and ``--only drc``: 862 rules,
