@@ -157,8 +157,7 @@ spread along a pin channel: 0.14 pF on a ``buf_4`` against an estimate under 0.1
 shifts leave 0.3 ns of the insertion and skew limits (B3 and C2 had 0.25 ns of the skew
 limit; C2's 0.563 ns led to the 0.3 ns).
 
-The first builds with tree B3/C2 (from the clean checkouts below, before the load limits
-were lowered) were not judged further: at the tree stage their worst clock-pin slew at the
+Trees B3 and C2 were not taken further: at the tree stage their worst clock-pin slew at the
 typical corner read 148 ps (four lanes) and 153 ps (derivative) with placement estimates,
 while routing added 28% to release 1.3's worst (108 ps at the tree stage, 138 ps signed
 off). The load limits now aim at 90 ps there (gate 18 fF, ``buf_2`` 38 fF, ``buf_4``
@@ -171,7 +170,7 @@ Each block was built in its own clone of the project, with ``make signoff
 SIGNOFF_FLAGS=--record`` pinned to eight threads. The clones began at commit 88a6dc2 and
 built synthesis to placement there; no input of those stages changed since release 1.3,
 and the placed slack equals release 1.3's (+0.264 ns and +0.090 ns). The make was stopped
-and the clone pulled four times, each before the stage whose inputs the new commit
+and the clone pulled five times, each before the stage whose inputs the new commit
 changed: twice in the clock-tree stage (7e6cb50, then 5ddb519 with the final load
 limits), once before the skew stage (a5cf751, the rebuilt skew stage and, for the
 four-lane clone, its views), once after the skew stage was given the clock-slew repair
