@@ -18,11 +18,14 @@ BACKEND_SETUP := $(FLOW_DIR)/backend_setup.tcl $(FLOW_DIR)/rebuffer_strings.tcl
 # the converse earlier; channel zones keep each pin channel's sinks on branches of their own. The margin leaves
 # room for what routing costs the longest paths against their estimates: with 0.4 ns, the stage-one butterfly
 # registers ended 36 of the 60 worst paths at global route, at up to -0.44 ns.
+# The derivative's routed upper tree lands its latest sinks about 0.25 ns after the tree stage's estimate (a shift of
+# 0.30 ns gave 2.719 ns insertion and 0.706 ns skew), so its branches shift by at most 0.15 ns.
 CLOCK_SKEW_MARGIN ?= 0.6
-CLOCK_SKEW_MAX ?= 0.36
 ifeq ($(DESIGN),iliamna_pc_2l)
+CLOCK_SKEW_MAX ?= 0.15
 CLOCK_CHANNEL_ZONES ?= 1
 else
+CLOCK_SKEW_MAX ?= 0.36
 CLOCK_CHANNEL_ZONES ?= 0
 endif
 CTS_ENV = CLOCK_SKEW_MARGIN=$(CLOCK_SKEW_MARGIN) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \

@@ -33,8 +33,9 @@ module pc_sequencer #(
     // FIFO at the end of cycle H starts its slot in cycle H+1.
     assign slot_start = head_sample & (slot_wait == 3'd0) & run;
 
-    // Commit only into an empty pipeline, which needs no running cycle, while the marker holds back every later sample
-    assign commit = head_marker & ~front_busy & ~back_busy;
+    // Commit in a running cycle into an empty pipeline, while the marker holds back every later sample. Like a slot
+    // start it waits out a freeze, so the history, the FIFO's read side and the active configuration hold then.
+    assign commit = head_marker & ~front_busy & ~back_busy & run;
 
     assign fifo_read = slot_start | commit;
 
