@@ -5,7 +5,7 @@ Iliamna-PC is a flat hard macro on IHP SG13G2, 2,127.00 by 1,418.00 um, with one
 It takes complex samples from the digital down-converter on its west edge and delivers 16-channel Doppler vectors to the CFAR detector on its east edge.
 The ports, stream formats and handshakes are given in the interface description, and the function and the physical plan in the specification.
 
-Release 1.4 hands over this block with a clock tree built for its load, which brings its power at full load to 146.2 mW (162.2 mW in release 1.3).
+Release 1.4 hands over this block with a clock tree built for its load, which brings its power at full load at the typical corner (1.2 V, 25 C) to 146.2 mW (162.2 mW in release 1.3).
 It is signed off: sign-off passes, every own check passes, and its known limits are listed under `Known limits`_.
 The two-lane derivative iliamna_pc_2l (`Two-lane derivative iliamna_pc_2l`_) is described as release 1.3 handed it over; its release 1.4 build misses its own clock report and is not handed over.
 Every figure in these notes names the run that measured it.
@@ -196,7 +196,8 @@ Reset
 rst_n is active low and is the only reset.
 Its assertion is asynchronous, and its release passes the two-stage synchronizer pc_reset_sync.
 Hold rst_n low for at least 4 cycles with the clock running, so that every clock-gate latch and both ports of every SRAM see the cleared enables.
-s_axis_tready stays low while rst_n is low and for two cycles after its release, and the first cycle with s_axis_tready high accepts a beat.
+s_axis_tready stays low while rst_n is low.
+If rst_n rises in cycle c, s_axis_tready is high from cycle c+2, and that cycle accepts a beat.
 m_axis_tvalid is low throughout reset, and m_axis_tready is ignored.
 
 In functional mode the path from rst_n to every reset pin is held to one period (7.5 ns) from the pin, without a hold check.
@@ -280,7 +281,7 @@ The block is checked from its TopMetal1 pins down to the cells.
    * - Share
      - Drop per rail
      - Source
-   * - block, TopMetal1 pins to the cells, at the workload's power (146.2 mW)
+   * - block, TopMetal1 pins to the cells, at the workload's power (146.2 mW, typical corner)
      - 0.075% (0.90 mV)
      - sign-off ``ir`` and ``power``
    * - left for the chip, pads to the block's TopMetal1 pins
@@ -434,7 +435,7 @@ The interface description lists what differs at the ports, and the specification
 
 Release 1.3 signs it off: sign-off passes, every own check passes, and nothing is open.
 Every figure in this section comes from run *Release 1.3 runs from clean checkouts*, whose derivative build ran from a clean checkout of commit 06e3d22, and describes that layout and its views.
-Release 1.4's build of the derivative (run *Clock tree built for its load*) passes sign-off at 82.6 mW against 91.8 mW, but its own clock report reads an insertion delay of 2.719 ns against 2.7 ns and a skew of 0.706 ns against 0.6 ns, at the stage-one butterfly registers; it is not handed over.
+Release 1.4's build of the derivative (run *Clock tree built for its load*) passes sign-off at 82.6 mW against 91.8 mW at the typical corner, but its own clock report reads an insertion delay of 2.719 ns against 2.7 ns and a skew of 0.706 ns against 0.6 ns, at the stage-one butterfly registers; it is not handed over.
 The views committed with release 1.4 are those of that build, so use the views of release 1.3 (commit 760d55b) with the layout described here.
 
 .. image:: layout_2l.png
@@ -560,7 +561,7 @@ The grid is the four-lane block's: TopMetal1 straps 6 um wide, north to south, V
    * - Share
      - Value
      - Source
-   * - power at the workload, slow corner, SRAMs included
+   * - power at the workload, typical corner (1.2 V, 25 C), SRAMs included
      - 91.8 mW
      - sign-off ``power``
    * - block, TopMetal1 pins to the cells, per rail

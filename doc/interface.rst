@@ -263,6 +263,8 @@ Only the timing at the ports differs.
      - 80 cycles
      - 80 cycles
    * - Stall budget per receive window
+
+       A configuration packet inside a window starts a new budget for the samples after it.
      - 48 cycles
      - 48 cycles
 
@@ -293,7 +295,7 @@ The table gives the outcome wherever two requests meet on one resource or arrive
      - Dropped at its TLAST, stat_cfg_error set, active configuration unchanged.
    * - A packet whose 17th beat has no TLAST
      - Dropped, stat_cfg_error set.
-       Every TUSER beat up to and including the next TLAST belongs to it.
+       Every TUSER beat up to and including the next TLAST, or up to the next sample, belongs to it.
    * - A sample beat arrives while the FIFO holds 16 entries
      - The beat is accepted at the port (s_axis_tready stays high) and dropped.
        stat_overflow is set.
@@ -313,8 +315,9 @@ The table gives the outcome wherever two requests meet on one resource or arrive
    * - TLAST on a configuration beat
      - Ends the packet.
        TLAST on the header alone makes a short packet.
-   * - Input beat while rst_n is low or in the two synchronizer cycles after its release
+   * - Input beat while rst_n is low, in the cycle in which rst_n rises or in the cycle after it
      - Not accepted, because s_axis_tready is low.
+       If rst_n rises in cycle c, s_axis_tready is high from cycle c+2.
        The sender holds the beat (AXI4-Stream).
    * - Input beat in the first cycle in which s_axis_tready is high after reset
      - Accepted.

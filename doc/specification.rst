@@ -356,10 +356,12 @@ Input FIFO and the sender's obligations
 The input FIFO has 16 entries of 26 bits (the sample, its TLAST and a commit-marker flag).
 s_axis_tready is low only in reset, so a beat that arrives while the FIFO holds 16 entries is accepted at the port and then dropped, and stat_overflow is set until reset.
 The occupancy at the start of the cycle decides, so a beat is dropped even when an entry leaves in the same cycle.
+A sample leaves the FIFO at the end of the first cycle of its slot, and a commit marker at the end of its commit cycle.
 A dropped sample has no effect (no slot, no output vector and no count), and its TLAST is lost with it.
 A dropped commit marker sets stat_overflow, and its packet is never committed.
 
 The detector's stalls total at most 48 cycles per receive window, counted at the result port as cycles in which a beat of that window's vectors waits.
+A configuration packet inside a window starts a new budget for the samples after it.
 The FIFO is sized for this budget only if you keep these obligations as the sender:
 
 * Leave at least 4 cycles between sample handshakes (8 at LANES = 2).
@@ -369,7 +371,7 @@ At full rate every frozen cycle adds a quarter sample to the backlog, so 48 stal
 With the sample that has just been accepted and one commit marker, the FIFO holds at most 14 entries.
 The backlog drains only in input gaps, and a window's stalls can happen after its last sample, while its last vectors leave.
 The last beat of a window leaves at most L + 3 + 48 cycles after the handshake of its TLAST sample, which is 73 cycles at the latency of 22 and 79 at the limit of 28.
-After a configuration packet the marker waits until the pipeline is empty, and the commit itself takes up to two more cycles.
+After a configuration packet the marker commits as described under *Configuration*, at the latest in the cycle after the handshake of the packet's TLAST beat or in the cycle after the last beat ahead of the marker leaves the port, whichever is later.
 The packet's own 17 beats cover that wait at least partly, and a gap of 80 cycles covers the drain, the commit and one cycle of margin at any legal latency.
 The next window then starts with an empty FIFO, an empty pipeline and its own 48 stall cycles.
 
@@ -390,7 +392,9 @@ They are written to shadow registers as they arrive.
 A well-formed packet leaves one commit marker in the FIFO, so the change takes effect in stream order.
 
 When the marker reaches the head of the FIFO, no new slot starts until the pipeline is empty.
-The shadow registers are then copied to the active ones and the history is cleared.
+The pipeline is empty once stage two has passed the last beat ahead of the marker to the output or skid register.
+The commit comes in the first running cycle in which the marker is at the head and the pipeline is empty, even while that beat waits at the port.
+The commit copies the shadow registers to the active ones and clears the history.
 A commit is *pending* from the cycle after the handshake of the packet's TLAST beat to the cycle in which the active registers are loaded.
 At most 80 cycles pass before the commit when you keep the obligations above.
 
@@ -398,9 +402,10 @@ A packet is dropped whole, and stat_cfg_error is set until reset, in these cases
 
 * Its header arrives while a commit is pending. Its beats do not write the shadow registers, and the pending commit goes ahead with the earlier packet.
 * It has fewer than 17 beats (TLAST too early).
-* Its 17th beat has no TLAST. Every further TUSER beat up to and including the next TLAST belongs to the same dropped packet.
+* Its 17th beat has no TLAST. Every further TUSER beat up to and including the next TLAST, or up to the next sample, belongs to the same dropped packet.
 * A sample beat (TUSER low) arrives before its TLAST. The sample is processed as a sample.
 
+A sample ends every packet, whether it is being dropped or not, and the next TUSER beat is taken as a header.
 A dropped packet leaves no commit marker.
 Every commit follows a complete packet that rewrote every shadow field, so a dropped packet has no effect on the active configuration.
 
@@ -433,7 +438,8 @@ Reset clears the FIFO, the sample count, the history, the slot and pipeline vali
 SRAM contents and wide data registers are not reset, and the masks make them harmless.
 A beat on the result port that has not been accepted is discarded, and m_axis_tvalid is low throughout reset.
 
-s_axis_tready is low while rst_n is low and for the two synchronizer cycles after its release.
+s_axis_tready is low while rst_n is low.
+If rst_n rises in cycle c, s_axis_tready is high from cycle c+2.
 The first cycle in which s_axis_tready is high accepts a beat.
 m_axis_tready is ignored while the block is in reset.
 
@@ -626,7 +632,7 @@ A gate with a few close registers drives them directly, and a larger gate drives
 Every buffer below a gate is the smallest that keeps its clock pins' slew in bounds, and strong buffers are used only in the trunk and in the levels above the gates, so that the tree's power follows its load.
 The FIFO entries and the configuration registers are gated by their own write enables.
 Standard-cell power while stalled must be at most 15% of the power at full load, from the sustained run's activity.
-The four-lane block's power at full load, from the same activity, must be at most 150 mW.
+The four-lane block's power at full load, from the same activity at the typical corner (1.2 V, 25 C), must be at most 150 mW.
 
 The stall net starts at the stall flop beside the east edge and reaches a few hundred clock-gate enables and eight SRAM enable gates in one cycle.
 It is buffered as a planned tree, and the flop may be duplicated beside the east edge if the tree needs it.
@@ -695,7 +701,7 @@ The read-capture registers are placed in the pin channels, as in the four-lane b
 The slot length does not enter the gap, because a frozen cycle delays every later slot by one cycle at either slot length.
 The last beat of a window leaves at most L + 3 + 48 cycles after the handshake of its TLAST sample, which is 77 cycles at the latency of 26.
 The next beat may arrive in that cycle, since its slot starts in the following cycle, which runs, so the least gap is 76 cycles.
-A packet that directly follows a sample commits at most L + 3 + 48 + 2 - 17 = 62 cycles after its last beat, within the same gap.
+A packet that directly follows a sample commits at most L + 3 + 48 + 1 - 17 = 61 cycles after its last beat, within the same gap.
 At the latency limit of 28 the least gap would be 78, so the obligation of 80 cycles stays as for the four-lane block, and one sender serves both macros.
 The two-lane testbench's windows run sends its windows at the least gap of 76, with all 48 stall cycles on the last beat of a window, and fails at 75.
 
@@ -749,7 +755,7 @@ The stream pins are on the west and east edges in the band above the pairs, the 
 **Clock, grid and scan.**
 The clock plan is that of the four-lane block, with a trunk from the southwest pin to the centre of the core.
 The farthest sinks are about 2.9 mm of Manhattan distance from the pin, so the same limits of 2.7 ns insertion delay and 0.6 ns skew apply.
-Its power at full load must not exceed 91.8 mW, its figure in release 1.3.
+Its power at full load at the typical corner (1.2 V, 25 C) must not exceed 91.8 mW, its figure in release 1.3.
 The grid, its layers and the empty TopMetal2 are as in the four-lane block.
 Scan uses the same ports, with eight chains stitched by location, each about 840 flip-flops long.
 

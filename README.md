@@ -19,11 +19,11 @@ GDS.
 ## Status
 
 **Release 1.4: the four-lane block `iliamna_pc` is signed off with a clock tree built for
-its load. Its full-load power is 146.2 mW against the goal of 150.0 mW (162.2 mW in release
+its load. Its full-load power at the typical corner (1.2 V, 25 C) is 146.2 mW against the goal of 150.0 mW (162.2 mW in release
 1.3), the clock-tree buffers drawing 13.8 mW instead of 28.8 mW. Sign-off passes (SIGNOFF
 PASS, 29 checks, the power goal included) and every own check passes on its final views.
 The two-lane derivative `iliamna_pc_2l`, built from the same flow, passes sign-off at
-82.6 mW (91.8 mW in release 1.3) but misses its own clock report: insertion delay 2.719 ns
+82.6 mW at the typical corner (91.8 mW in release 1.3) but misses its own clock report: insertion delay 2.719 ns
 against 2.7 ns and skew 0.706 ns against 0.6 ns. It is not signed off at this commit, the
 item stands in `signoff/pending`, and release 1.3's derivative (commit `06e3d22`) stays the
 signed-off one.**
@@ -74,7 +74,7 @@ uncertainty.
 | Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
-| Power at full load | four lanes at most 150.0 mW; two lanes at most 91.8 mW | 146.2 mW, of which clock-tree buffers 13.8 mW (release 1.3: 162.2 and 28.8 mW) | 82.6 mW, of which clock-tree buffers 9.6 mW (release 1.3: 91.8 and 18.2 mW) | sign-off `power`, `goals`; `make power-table` |
+| Power at full load, typical corner (1.2 V, 25 C) | four lanes at most 150.0 mW; two lanes at most 91.8 mW | 146.2 mW, of which clock-tree buffers 13.8 mW (release 1.3: 162.2 and 28.8 mW) | 82.6 mW, of which clock-tree buffers 9.6 mW (release 1.3: 91.8 and 18.2 mW) | sign-off `power`, `goals`; `make power-table` |
 | Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.194 ns | met, skew at the port registers 0.154 ns | sign-off `sdc`, `slack`, `clocks` |
 | Clock insertion delay | at most 2.7 ns | 2.510 ns, SRAM pins 1.944 to 2.116 ns | **2.719 ns, over the limit**, SRAM pins 2.118 to 2.267 ns | own `clock-report` |
 | Clock skew | at most 0.6 ns, SRAM pins included | 0.566 ns (1.944 to 2.510 ns); clock-pin slew at most 129.6 ps | **0.706 ns (2.014 to 2.719 ns), over the limit**; clock-pin slew at most 102.6 ps | own `clock-report`, sign-off `clocks` |
@@ -82,7 +82,7 @@ uncertainty.
 | Stalled power | at most 15% of full load | 7.4% at slow, 7.4% at typical (final netlist with parasitics) | 10.3% at slow, 10.4% at typical | own `check-power` |
 | Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | 1749 x 1166 um, 54.20% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.075% (0.90 mV) at 146.2 mW | 0.063% (0.75 mV) at 82.6 mW | sign-off `ir`, `power` |
+| Static IR drop | at most 3% per rail | 0.075% (0.90 mV) at 146.2 mW, typical corner | 0.063% (0.75 mV) at 82.6 mW, typical corner | sign-off `ir`, `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock nets too | none over | none over | sign-off `electrical` |
 | DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on this GDS, 862 rules, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on this GDS, 862 rules, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840, 840 and 6 x 839) shift correctly on the final netlist | own `check-scan` |
