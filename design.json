@@ -55,7 +55,8 @@
       "+test=windows",
       "+test=overflow",
       "+test=fullscale",
-      "+test=reset"
+      "+test=reset",
+      "+test=commit_freeze"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,8 @@
       "+test=windows",
       "+test=overflow",
       "+test=fullscale",
-      "+test=reset"
+      "+test=reset",
+      "+test=commit_freeze"
     ]
   },
   "spec": "doc/specification.rst",

@@ -68,6 +68,8 @@ The workload run also prints the throughput and the load and stall windows that 
      - full-scale samples and extreme ramp entries at every scale, which saturate B, A and OUT (the generator fails if any of the three never saturates)
    * - ``+test=reset``
      - resets of 4 cycles in mid-traffic, during a stall and in test mode, each with the next beat offered in the first cycle in which s_axis_tready is high
+   * - ``+test=commit_freeze``
+     - five samples at full rate, a P4 packet right behind them and 14 stall cycles from the third beat of the last vector, with a Frank packet whose header arrives 3 cycles into the stall while the first commit waits for a running cycle, so that the Frank packet is dropped with stat_cfg_error set in the cycle after its header and the next 24 samples use the P4 configuration
 
 Each two-lane run keeps the content of its four-lane counterpart with the inputs spaced for the slot of eight cycles and the idle gap of 76 cycles.
 The table gives what differs.
@@ -96,6 +98,8 @@ The table gives what differs.
      - samples every 8 cycles
    * - ``+test=reset``
      - the reset during the stall falls about 10 cycles into it
+   * - ``+test=commit_freeze``
+     - samples every 8 cycles
 
 The runs are short, so the gate-level and mutant checks can repeat them many times.
 The same runs are repeated by the sign-off tool on the synthesized netlist and on the final netlist, from random and all-ones starts.

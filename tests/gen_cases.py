@@ -109,7 +109,9 @@ class Timing:
     """The testbench's prediction for a case with no reset and TREADY high outside its stalls.
 
     It follows the slot rule, the result port, the freeze and the FIFO cycle by cycle. A commit marker is taken to
-    leave the FIFO only once every result beat ahead of it has left, which is no earlier than the block commits.
+    leave the FIFO in the first running cycle after every result beat ahead of it has left, which is no earlier than
+    the block commits. The block commits no earlier than the first running cycle in which the last result beat ahead
+    of the marker is ready, so a header up to that cycle meets the pending commit and is listed in blocked.
     """
 
     def __init__(self, block, beats, stalls):
@@ -122,6 +124,8 @@ class Timing:
         self.frozen = set()
         self.started = {}
         self.alone = set()
+        self.blocked = {}
+        self.commits = {}
         self.peak = 0
         self._run(block, beats, stalls)
 
@@ -137,6 +141,8 @@ class Timing:
         packet_beats = 0
         ignored = False
         pending = False
+        marker = None
+        earliest = None
         index = 0
         due = beats[0][0]
         cycle = 0
@@ -148,12 +154,17 @@ class Timing:
             if not running:
                 self.frozen.add(cycle)
 
-            # Commit a marker into an empty pipeline, or start a slot
+            # Commit a marker into an empty pipeline in a running cycle, or start a slot
+            blocking = pending and earliest is None
             started = False
             if queue and queue[0][0] is None:
-                if not slots:
+                if running and earliest is None and all(slot[1] >= delays[-1] for slot in slots):
+                    earliest = cycle
+                if running and not slots:
                     queue.pop(0)
+                    self.commits[marker] = (earliest, cycle)
                     pending = False
+                    earliest = None
             elif running and runs_since_start >= block.slot and queue and queue[0][1] <= cycle - 1:
                 self.started[queue[0][0]] = cycle
                 if not slots:
@@ -195,8 +206,11 @@ class Timing:
                 if entries == 0 and not slots and not waiting:
                     self.idle.add(index)
                 if user:
+                    # Drop a packet whose header meets the commit, still pending in its first possible cycle
                     if packet_beats == 0:
-                        ignored = pending
+                        ignored = pending or blocking
+                        if blocking:
+                            self.blocked[index] = marker
                     packet_beats += 1
                     if last:
                         if packet_beats == pc_model.CONFIG_BEATS and not ignored:
@@ -207,6 +221,7 @@ class Timing:
                             else:
                                 queue.append([None, cycle])
                                 pending = True
+                                marker = index
                         packet_beats = 0
                 else:
                     packet_beats = 0
@@ -348,6 +363,13 @@ class Case:
         if held not in timing.alone or timing.started[held] <= timing.handshake[packet_last]:
             raise RuntimeError(f"{self.name}: beat {held} starts its slot before the commit marker of beat {packet_last} queues")
 
+    def check_blocked(self, header):
+        """Fail unless this header meets a pending commit, and expect the configuration error that drops its packet."""
+        timing = Timing(self.block, self.beats, self.stalls)
+        if header not in timing.blocked:
+            raise RuntimeError(f"{self.name}: the header of beat {header} may find the commit done")
+        self.errors_meant += 1
+
     # Check the timing of a case that the model can follow
     def check_timing(self):
         if self.resets or not self.ready_high:
@@ -386,8 +408,10 @@ class Case:
             else:
                 flagged = model.stat_cfg_error
 
-                # A header after the idle gap finds the commit done
+                # A header after the idle gap finds the commit done, and a blocked one finds it pending
                 model_gap = None if gap >= self.block.packet_gap else gap
+                if timing is not None and index in timing.blocked:
+                    model_gap = 0
                 for vector in model.push(user, last, data, gap=model_gap):
                     outputs.extend(vector_beats(vector))
                     self.saturation.add(model.trace)
@@ -425,6 +449,11 @@ class Case:
             waits = " ".join(str(timing.waits.get(number, 0)) for number in range(len(self.stalls)))
             print(f"  timing: FIFO peak {timing.peak}, stall cycles with a beat waiting {waits or 'none'}, "
                   f"dropped {sorted(self.dropped) or 'none'}")
+            for header, marker in sorted(timing.blocked.items()):
+                earliest, taken = timing.commits[marker]
+                print(f"  timing: header {header} in cycle {timing.handshake[header]} meets the commit of beat {marker} "
+                      f"(cycle {timing.handshake[marker]}), which the block can make from cycle {earliest}, "
+                      f"taken in cycle {taken}")
 
 
 # Sustained full rate with a stalled window
@@ -626,6 +655,27 @@ def case_overflow_two_lanes(block):
     return case
 
 
+# A header during a freeze, while the commit of the packet ahead waits for a running cycle
+def case_commit_freeze(block):
+    case = Case(block, "commit_freeze", 101, "five samples at full rate, a packet right behind them, 14 stall cycles "
+                                             "on the third beat of the last vector, and a second header in the freeze")
+
+    # Send the samples and the first packet with no gap
+    _, last = case.window(5, first_gap=4, last=False)
+    _, marker = case.packet(P4, 2, ramp_table(P4, 0.2), gap=0)
+    case.stall_on_vector(last, 14, index=2)
+
+    # Send a second packet whose header arrives 3 cycles into the stall
+    timing = Timing(block, case.beats, case.stalls)
+    arrival = timing.handshake[last] + case.stalls[-1][1] + 3
+    header, _ = case.packet(FRANK, 3, ramp_table(FRANK, -0.3), gap=arrival - timing.handshake[marker] - 1)
+    case.check_blocked(header)
+
+    # Samples under the first packet's configuration
+    case.window(24, first_gap=block.packet_gap)
+    return case
+
+
 # Full-scale inputs and extreme table entries
 def case_fullscale(block):
     case = Case(block, "fullscale", 81, "full-scale inputs, extreme ramp entries, saturation at each rounding point")
@@ -678,7 +728,7 @@ def case_reset(block):
 
 
 CASES = [case_workload, case_backpressure, case_wait_valid, case_gaps, case_config, case_windows,
-         case_overflow, case_fullscale, case_reset]
+         case_overflow, case_fullscale, case_reset, case_commit_freeze]
 
 
 def main():
