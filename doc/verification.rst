@@ -224,7 +224,7 @@ Each prints its progress and ends with ``PASS`` or ``FAIL``.
    * - ``check-reset-x``
      - From an all-X start in a four-state simulator, on the RTL and on the netlist, that a reset of 4 cycles with the clock running leaves no X or Z on s_axis_tready, m_axis_tvalid, m_axis_tlast or the status flags, and that a result beat leaves the block
    * - ``check-stall``
-     - On the netlist under random m_axis_tready and then a sweep of short m_axis_tready drops aimed at each cycle of the slot in turn, that in every cycle after a waiting beat every pipeline register holds and every SRAM enable is low, that the slot cycle (from the sequencer's slot wait count and the FIFO head) follows the sequencer in every cycle, and that freezes begin and release in every cycle of the slot at least five times each
+     - On the netlist under random m_axis_tready and then a sweep of short m_axis_tready drops aimed at each cycle of the slot in turn, that in every cycle after a waiting beat every pipeline register holds and every SRAM enable is low, that the slot cycle (from the sequencer's slot wait count and the FIFO head) follows the sequencer in every cycle, that freezes begin and release in every cycle of the slot at least five times each, and, in rounds that send a configuration packet right behind a few samples and drop m_axis_tready as the last vector leaves, that a commit marker sits at the FIFO head with the pipeline empty in frozen cycles. The FIFO's write side (write pointer, entries, overflow flag), the configuration parser with its shadow registers and pending flag, the output and skid registers, the stall flop and the reset synchronizer are not watched, and the check fails if one of these patterns matches no register. The FIFO's read pointer and read select, the sequencer and the active configuration registers are watched
    * - ``check-power``
      - Standard-cell power over the workload run's stall window, at most 15% of the power over its load window
    * - ``check-topmetal2``

@@ -17,6 +17,7 @@ module stall_response_tb;
     wire [4:0] fifo_write_pointer;
     wire [4:0] fifo_read_pointer;
     wire [15:0] fifo_markers;
+    wire skid_valid;
     `include "stall_watch_assign.svh"
 
     real period_ns;
@@ -25,6 +26,7 @@ module stall_response_tb;
     int seed;
     int slot_cycles;
     int stall_cycle;
+    int rounds;
     int unsigned state;
 
     function automatic int unsigned next_random();
@@ -40,6 +42,7 @@ module stall_response_tb;
         if (!$value$plusargs("sweep=%d", sweep_cycles)) sweep_cycles = 2000;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("stall_cycle=%d", stall_cycle)) stall_cycle = -1;
+        if (!$value$plusargs("rounds=%d", rounds)) rounds = 15;
         if (!$value$plusargs("slot=%d", slot_cycles)) begin
             $display("stall_response_tb: no +slot, the design's slot length in cycles");
             $display("stall_response_tb: FAIL");
@@ -56,6 +59,7 @@ module stall_response_tb;
                  WATCHED, MEMORIES, cycles, seed, slot_cycles);
         $display("stall_response_tb: then a sweep of %0d cycles with short freezes aimed at each slot cycle in turn",
                  sweep_cycles);
+        $display("stall_response_tb: then %0d rounds of samples with a configuration packet behind them", rounds);
         if (stall_cycle >= 0)
             $display("stall_response_tb: m_axis_tready low only where a freeze would begin in slot cycle %0d",
                      stall_cycle);
@@ -74,6 +78,25 @@ module stall_response_tb;
     int ready_hold;
     bit ready_level;
     int target_phase;
+
+    // Commit phase state: samples and a packet per round, then m_axis_tready dropped as the last vector leaves
+    int round;
+    int round_stage;
+    int round_start;
+    int round_samples;
+    int samples_left;
+    int round_beats;
+    int placement;
+    int drop_beat;
+    int drop_length;
+    bit ready_pattern [$];
+    int second_packet_delay;
+    int quiet_cycles;
+    int round_hit_before;
+    int round_hits;
+    int second_packets;
+    bit round_stuck;
+    int config_variant;
 
     // Check state
     logic [WATCHED-1:0] held_value;
@@ -95,6 +118,20 @@ module stall_response_tb;
     int freezes [];
     int releases [];
 
+    // Beat accounting: four result beats per slot, so the pipeline is empty when every beat of the started slots
+    // has reached the output or skid register
+    logic [PHASE_BITS-1:0] previous_wait;
+    int slots_started;
+    int beats_taken;
+    int beats_inside;
+    bit marker_at_head;
+    bit case_in_freeze;
+    int marker_frozen_cycles;
+    int marker_empty_cycles;
+    int marker_empty_freezes;
+    int accounting_errors;
+    bit failed;
+
     // Slot cycle of the current cycle. The sequencer's wait count gives cycles 1 to SLOT-1; at zero, a sample at
     // the head of the FIFO starts its slot in this cycle, or in the first running one, and no sample means idle.
     function automatic int slot_phase();
@@ -114,10 +151,10 @@ module stall_response_tb;
         return index == slot_cycles ? "idle" : $sformatf("%0d", index);
     endfunction
 
-    // Configuration packet: P4, scale 1, then a ramp of unit phasors
-    function automatic logic [23:0] config_word(input int beat);
-        if (beat == 0) return 24'h000003;
-        return {12'(beat * 97 - 700), 12'(1500 - beat * 61)};
+    // Configuration packet: variant 0 is P4 with scale 1, others vary the code type, scale and ramp
+    function automatic logic [23:0] config_word(input int beat, input int variant);
+        if (beat == 0) return variant == 0 ? 24'h000003 : 24'(variant % 8);
+        return {12'(beat * 97 - 700 + variant * 13), 12'(1500 - beat * 61 - variant * 29)};
     endfunction
 
     initial begin
@@ -140,6 +177,26 @@ module stall_response_tb;
         frozen_before = 0;
         freezes = new[slot_cycles + 1];
         releases = new[slot_cycles + 1];
+        config_variant = 0;
+        round = 0;
+        round_stage = 0;
+        round_start = 0;
+        round_samples = 0;
+        samples_left = 0;
+        round_beats = 0;
+        placement = 0;
+        second_packet_delay = -1;
+        quiet_cycles = 0;
+        round_hits = 0;
+        second_packets = 0;
+        round_stuck = 0;
+        slots_started = 0;
+        beats_taken = 0;
+        case_in_freeze = 0;
+        marker_frozen_cycles = 0;
+        marker_empty_cycles = 0;
+        marker_empty_freezes = 0;
+        accounting_errors = 0;
 
         // Reset for six cycles
         #(period_ns * 0.25);
@@ -149,6 +206,7 @@ module stall_response_tb;
         repeat (4) @(negedge clk);
         previous = watched;
         previous_phase = slot_phase();
+        previous_wait = slot_wait;
 
         forever begin
             @(negedge clk);
@@ -195,14 +253,45 @@ module stall_response_tb;
                 if (!frozen_now && frozen_before) releases[phase]++;
             end
             if (frozen_now && !frozen_before) target_phase = (target_phase + 1) % slot_cycles;
+
+            // Count slot starts, and the beats still inside the pipeline
+            if (slot_wait == PHASE_BITS'(slot_cycles - 1) && previous_wait == '0) slots_started++;
+            previous_wait = slot_wait;
+            beats_inside = 4 * slots_started - beats_taken - int'(m_axis_tvalid) - int'(skid_valid === 1'b1);
+            if (beats_inside < 0 || $isunknown({m_axis_tvalid, skid_valid})) begin
+                accounting_errors++;
+                if (accounting_errors <= 10)
+                    $display("stall_response_tb: cycle %0d: %0d slots started and %0d beats taken, output valid %b, skid valid %b",
+                             cycle, slots_started, beats_taken, m_axis_tvalid, skid_valid);
+            end
+
+            // Count commit markers at the FIFO head in frozen cycles, and those that meet an empty pipeline
+            marker_at_head = fifo_write_pointer != fifo_read_pointer && fifo_markers[fifo_read_pointer[3:0]] === 1'b1;
+            if (frozen_now && !frozen_before) case_in_freeze = 0;
+            if (frozen_now && marker_at_head) begin
+                marker_frozen_cycles++;
+                if (beats_inside == 0) begin
+                    marker_empty_cycles++;
+                    if (!case_in_freeze) marker_empty_freezes++;
+                    case_in_freeze = 1;
+                end
+            end
             frozen_before = frozen_now;
             if (phase >= 0) previous_phase = phase;
             if (cycle % 1000 == 0) report_slot_counts($sformatf("cycle %0d: ", cycle));
 
-            // Detector ready: random with long low bursts, then short drops aimed at each slot cycle in turn
+            // Detector ready: random with long low bursts, then short drops aimed at each slot cycle in turn, then
+            // drops placed on the last vector of each commit round
             if (cycle == cycles)
                 $display("stall_response_tb: cycle %0d: sweeping short freezes over the slot cycles", cycle);
-            if (ready_hold > 0) begin
+            if (cycle == cycles + sweep_cycles)
+                $display("stall_response_tb: cycle %0d: commit rounds, m_axis_tready dropped as the last vector leaves",
+                         cycle);
+            if (cycle >= cycles + sweep_cycles) begin
+                start_drop();
+                ready_level = 1;
+                if (ready_pattern.size() > 0) ready_level = ready_pattern.pop_front();
+            end else if (ready_hold > 0) begin
                 ready_hold--;
             end else if (cycle < cycles) begin
                 case (next_random() % 8)
@@ -220,17 +309,24 @@ module stall_response_tb;
             m_axis_tready = ready_level;
             if (stall_cycle >= 0 && !frozen_now && next_phase(phase) != stall_cycle) m_axis_tready = 1'b1;
             waited = m_axis_tvalid && !m_axis_tready;
+            if (m_axis_tvalid && m_axis_tready) begin
+                beats_taken++;
+                round_beats++;
+            end
 
             // Input beats: samples one slot and up to five more cycles apart, one configuration packet in the middle
             s_axis_tvalid = 1'b0;
             s_axis_tuser = 1'b0;
             s_axis_tlast = 1'b0;
-            if (cycle >= cycles + sweep_cycles) break;
+            if (cycle >= cycles + sweep_cycles) begin
+                if (!commit_round()) break;
+                continue;
+            end
             if (config_beat < 0 && cycle == cycles / 2) config_beat = 0;
             if (config_beat >= 0 && s_axis_tready) begin
                 s_axis_tvalid = 1'b1;
                 s_axis_tuser = 1'b1;
-                s_axis_tdata = config_word(config_beat);
+                s_axis_tdata = config_word(config_beat, config_variant);
                 s_axis_tlast = config_beat == 16;
                 config_beat = config_beat == 16 ? -2 : config_beat + 1;
             end else if (gap_left > 0) begin
@@ -250,25 +346,159 @@ module stall_response_tb;
         $display("stall_response_tb: %0d frozen cycles with a register change, %0d with an SRAM enable high",
                  register_errors, memory_errors);
         $display("stall_response_tb: %0d cycles in which the slot cycle did not follow the sequencer", phase_errors);
+        $display("stall_response_tb: %0d commit rounds, %0d with a second packet sent into the freeze, %0d with a marker at the head of an empty pipeline while frozen",
+                 round, second_packets, round_hits);
+        $display("stall_response_tb: %0d frozen cycles with a commit marker at the FIFO head, %0d of them with the pipeline empty",
+                 marker_frozen_cycles, marker_empty_cycles);
+        $display("stall_response_tb: %0d freezes in which a commit marker at the FIFO head met an empty pipeline",
+                 marker_empty_freezes);
         $display("stall_response_tb: slot cycle  freezes  releases");
         for (int index = 0; index <= slot_cycles; index++)
             $display("stall_response_tb: %10s %8d %9d", phase_name(index), freezes[index], releases[index]);
-        if (register_errors != 0 || memory_errors != 0 || phase_errors != 0) begin
-            $display("stall_response_tb: FAIL");
-        end else if (frozen_cycles < 100 || $countones(toggled) == 0) begin
+        // Judge the freeze, then the traffic and its coverage, naming every miss
+        failed = register_errors != 0 || memory_errors != 0 || phase_errors != 0;
+        if (accounting_errors != 0 || beats_inside != 0 || round_stuck || round < rounds) begin
+            $display("stall_response_tb: %0d beats left inside, %0d beat accounting errors, %0d of %0d commit rounds done",
+                     beats_inside, accounting_errors, round, rounds);
+            failed = 1;
+        end
+        if (frozen_cycles < 100 || $countones(toggled) == 0) begin
             $display("stall_response_tb: too little traffic to judge the freeze");
-            $display("stall_response_tb: FAIL");
-        end else if (!slot_covered()) begin
+            failed = 1;
+        end
+        if (!slot_covered()) begin
             $display("stall_response_tb: a slot cycle has fewer than %0d freezes or releases", LEAST_PER_CYCLE);
+            failed = 1;
+        end
+        if (marker_empty_freezes == 0) begin
+            $display("stall_response_tb: no commit marker reached the FIFO head with the pipeline empty in a frozen cycle");
+            failed = 1;
+        end
+        if (failed) begin
             $display("stall_response_tb: FAIL");
         end else begin
             $display("stall_response_tb: registers checked %0d, frozen cycles checked %0d", WATCHED, frozen_cycles);
             $display("stall_response_tb: at least %0d freezes and %0d releases in each of the %0d slot cycles",
                      least_count(freezes), least_count(releases), slot_cycles);
+            $display("stall_response_tb: %0d freezes with a commit marker at the head of an empty pipeline", marker_empty_freezes);
             $display("stall_response_tb: PASS");
         end
         $finish;
     end
+
+    // Drop m_axis_tready once the round's chosen beat of the last vector is visible. Placements 0 to 2 make the
+    // last beat leave stage two into the skid register in the cycle before a freeze, so the pipeline is empty
+    // while the block is frozen, and a marker at the FIFO head must wait for a running cycle. Placement 3 freezes
+    // on the last beat, after the pipeline has emptied, and 4 freezes with the last vector still inside.
+    task automatic start_drop();
+        int last_vector;
+        if (round_stage != 2 || !m_axis_tvalid) return;
+        last_vector = 4 * (round_samples - 1);
+        case (placement)
+            1: drop_beat = 1;
+            3: drop_beat = 3;
+            4: drop_beat = 0;
+            default: drop_beat = 2;
+        endcase
+        if (round_beats != last_vector + drop_beat) return;
+
+        // Build the pattern: placement 1 releases for one cycle in between, placement 2 freezes for one cycle only
+        ready_pattern = {};
+        if (placement == 1) ready_pattern = {0, 1};
+        if (placement == 2) ready_pattern.push_back(0);
+        else repeat (2 + next_random() % 19) ready_pattern.push_back(0);
+        drop_length = ready_pattern.size();
+        round_hit_before = marker_empty_freezes;
+        round_stage = 3;
+    endtask
+
+    // Drive the input of a commit round: wait for an idle block, send one to five samples one slot apart with a
+    // packet from the next cycle, and in odd rounds a second packet from two cycles into the freeze, as a sender
+    // would that ignores the idle gap. Returns 0 when every round is done.
+    function automatic bit commit_round();
+        bit idle;
+        string outcome;
+        idle = fifo_write_pointer == fifo_read_pointer && slot_wait == '0 && beats_inside == 0 && !m_axis_tvalid
+               && config_beat < 0 && second_packet_delay < 0 && ready_pattern.size() == 0;
+        quiet_cycles = idle ? quiet_cycles + 1 : 0;
+
+        // Check the round's length
+        if (round_stage != 0 && cycle - round_start > 600) begin
+            $display("stall_response_tb: cycle %0d: round %0d did not finish", cycle, round);
+            round_stuck = 1;
+            return 0;
+        end
+
+        // Send a packet in progress
+        if (config_beat >= 0) begin
+            s_axis_tvalid = 1'b1;
+            s_axis_tuser = 1'b1;
+            s_axis_tdata = config_word(config_beat, config_variant);
+            s_axis_tlast = config_beat == 16;
+            config_beat = config_beat == 16 ? -1 : config_beat + 1;
+            return 1;
+        end
+
+        case (round_stage)
+            // Start a round once the block has been idle for a while
+            0: begin
+                if (round >= rounds) return quiet_cycles < 8;
+                if (quiet_cycles >= 8 + next_random() % 8) begin
+                    round_samples = 1 + next_random() % 5;
+                    samples_left = round_samples;
+                    round_beats = 0;
+                    placement = round % 5;
+                    round_start = cycle;
+                    gap_left = 0;
+                    round_stage = 1;
+                end
+            end
+
+            // Send the samples one slot apart, then the packet right behind the last
+            1: begin
+                if (gap_left > 0) begin
+                    gap_left--;
+                end else begin
+                    s_axis_tvalid = 1'b1;
+                    s_axis_tdata = next_random();
+                    samples_left--;
+                    gap_left = slot_cycles - 1;
+                    if (samples_left == 0) begin
+                        config_variant = 1 + round;
+                        config_beat = 0;
+                        round_stage = 2;
+                    end
+                end
+            end
+
+            // Send the second packet, and close the round once the block is idle
+            3: begin
+                if (round % 2 == 1 && second_packet_delay == -1 && frozen_now) second_packet_delay = 2;
+                if (second_packet_delay > 0) second_packet_delay--;
+                if (second_packet_delay == 0) begin
+                    config_variant = 101 + round;
+                    config_beat = 0;
+                    second_packet_delay = -2;
+                    second_packets++;
+                end else if (idle) begin
+                    outcome = "no marker met an empty pipeline while frozen";
+                    if (marker_empty_freezes > round_hit_before) begin
+                        outcome = "a marker met an empty pipeline while frozen";
+                        round_hits++;
+                    end
+                    if (second_packet_delay == -2) outcome = {"second packet sent, ", outcome};
+                    $display("stall_response_tb: cycle %0d: round %0d of %0d samples, m_axis_tready low from beat %0d of the last vector for a pattern of %0d cycles, %s",
+                             cycle, round, round_samples, drop_beat, drop_length, outcome);
+                    second_packet_delay = -1;
+                    round++;
+                    round_stage = 0;
+                    quiet_cycles = 0;
+                end
+            end
+            default: ;
+        endcase
+        return 1;
+    endfunction
 
     // Check the slot cycle against the one before
     function automatic bit phase_follows(input int earlier, input int current, input bit was_frozen);
@@ -304,17 +534,24 @@ module stall_response_tb;
                  release_list);
     endtask
 
-    // Name the registers that moved
+    // Name the registers that moved, by group, with the first bit of each
     task automatic report_changes();
-        int shown;
-        shown = 0;
+        int bits [string];
+        string first [string];
+        string group;
         for (int index = 0; index < WATCHED; index++) begin
             if (watched[index] !== held_value[index]) begin
-                if (shown < 5) $display("stall_response_tb: cycle %0d: %s changed while frozen", cycle, watch_name(index));
-                shown++;
+                group = watch_group(index);
+                if (!bits.exists(group)) begin
+                    bits[group] = 0;
+                    first[group] = watch_name(index);
+                end
+                bits[group]++;
             end
         end
-        if (shown > 5) $display("stall_response_tb: cycle %0d: %0d registers changed in all", cycle, shown);
+        foreach (bits[group])
+            $display("stall_response_tb: cycle %0d: %s changed while frozen, %0d bits (%s)", cycle, group, bits[group],
+                     first[group]);
     endtask
 
 endmodule
