@@ -247,7 +247,18 @@ if {[llength $chosen] > 0 || [dict size $slow_drivers] > 0} {
         }
     }
     global_route -end_incremental -congestion_report_file $report_dir/skew_global_route_congestion.rpt -verbose
-    detailed_route -output_drc $report_dir/skew_route_drc.rpt -output_maze $report_dir/skew_route_maze.log -verbose 1
+    set route_options [list -output_drc $report_dir/skew_route_drc.rpt -output_maze $report_dir/skew_route_maze.log \
+        -verbose 1]
+    detailed_route {*}$route_options
+
+    # Repair antennas that the new wires break, as the ECO does
+    set antenna_rounds 0
+    while {[check_antennas] > 0 && $antenna_rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_route {*}$route_options
+        incr antenna_rounds
+        progress "antenna round $antenna_rounds done"
+    }
     filler_placement $fill_cells
     check_placement
     global_connect
