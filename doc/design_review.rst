@@ -98,12 +98,12 @@ Rows P1 to P4 come from working the power recovery of release 1.4 through its pl
      - The plan asked for a few hundred clock buffers with 12 to 24 sinks each, but the kit's fanout limit of 8 holds on clock nets too. The 7,547 clock pins need at least 944 leaf drivers, so such a tree fails the fanout check on hundreds of nets.
      - risk to sign-off
      - Every clock net has at most eight sinks. Leaves of at most eight registers within 120 um are driven by the smallest buffer for their load (``buf_2`` or ``buf_4``), every gate with more than eight registers has two levels below it, small gates drive their registers directly, and strong buffers stand only in the trunk and the levels above the gates.
-     - Sign-off ``electrical`` (fanout, on clock nets too) on both release 1.4 layouts. Buffer count, estimated power, insertion and skew of every tree built are in run record *Clock tree built for its load* (four lanes: 2,122 buffers, 26 of them ``buf_16``, 13.8 mW signed off, against 2,276 and 28.8 mW; derivative: 1,940 buffers, 32 of them ``buf_16``, 9.6 mW, against 2,088 and 18.2 mW).
+     - Sign-off ``electrical`` (fanout, on clock nets too) on both release 1.4 layouts. Buffer count, estimated power, insertion and skew of every tree built are in run record *Clock tree built for its load*, and the signed-off trees in run record *Commit held in frozen cycles: both blocks rebuilt* (four lanes: 2,100 buffers, 25 of them ``buf_16``, 13.6 mW, against 2,276 and 28.8 mW; derivative: 1,941 buffers, 30 of them ``buf_16``, 9.5 mW, against 2,088 and 18.2 mW).
    * - P2
      - A slot gate enabled from a register alone sees the stall flop one cycle late. The operand register then loads sample n+1 in the first frozen cycle, so the branches of sample n are formed from n+1, and the load in the release cycle is lost, so sample n+1's branches are formed from n. Up to 16 vectors are corrupted.
      - breaks a requirement
      - A slot gate's enable must be the registered phase decode ANDed with the freeze net from the stall flop, as the existing gates receive it. Release 1.4 adds no slot gate, because the clock tree alone reached the power goal.
-     - The own stall-response check freezes and releases in every cycle of the slot and fails unless each has at least five of both (four lanes: 182 to 198 per cycle on release 1.3's netlist, 182 to 198 on release 1.4's; derivative: 13 to 43 per cycle of its eight-cycle slot on release 1.4's build). Bench and gate-level runs test=backpressure at seeds 1 to 3 with random stalls, bit-exact.
+     - The own stall-response check freezes and releases in every cycle of the slot and fails unless each has at least five of both (four lanes: 182 to 198 per cycle on release 1.3's netlist, 182 to 198 on release 1.4's; derivative: 13 to 43 per cycle of its eight-cycle slot on release 1.4's). Bench and gate-level runs test=backpressure at seeds 1 to 3 with random stalls, bit-exact.
    * - P3
      - The output register loads on the handshake, not on a slot phase. A beat accepted in a frozen cycle must move the skid register's beat forward, and a phase gate closed in that cycle presents beat 1 twice.
      - breaks the design
@@ -113,4 +113,4 @@ Rows P1 to P4 come from working the power recovery of release 1.4 through its pl
      - The plan said that full-load and stalled power both fall. The stalled figure hardly falls, because a stall already stops the leaf buffers while the trunk keeps running, and new gates add toggling clock pins. The ratio therefore rises: with full load down by 12.2 mW, the 15% limit falls from about 15.2 to 13.4 mW of the own check's measure.
      - risk to sign-off (small: 5.88 mW stalled in release 1.2)
      - The plan states the release figure, and the ratio is measured again on each new layout.
-     - The own stalled-power check on the final netlist of each release 1.4 build (four lanes: 6.58 mW stalled against 88.71 mW at full load at the slow corner, 7.4%, against 5.8% in release 1.2; derivative: 5.40 mW against 52.63 mW, 10.3%, against 8.0% in release 1.3).
+     - The own stalled-power check on the final netlist of each release 1.4 block (four lanes: 6.70 mW stalled against 88.38 mW at full load at the slow corner, 7.6%, against 5.8% in release 1.2; derivative: 5.39 mW against 52.41 mW, 10.3%, against 8.0% in release 1.3).

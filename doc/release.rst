@@ -4,28 +4,32 @@ Iliamna-PC releases
 Release 1.4
 -----------
 
-Release 1.4 rebuilds both macros with a clock tree built for its load, to bring the four-lane block's power at full load under the goal of 150 mW without touching its function, rate or any other target.
-The RTL, the testbench and its vectors are those of release 1.3.
+Release 1.4 hands over both macros with a clock tree built for its load, which brings the four-lane block's power at full load under the goal of 150 mW, and with a commit of the configuration that waits out a freeze.
+Both are signed off: sign-off passes, every own check passes, and the pending list is empty.
 
-* iliamna_pc, four bin lanes: signed off at commit 51422a1, 146.2 mW at full load (162.2 mW in release 1.3).
-* iliamna_pc_2l, the two-lane derivative: its layout at the same commit passes sign-off at 82.6 mW (91.8 mW in release 1.3) but misses its own clock report (insertion delay 2.719 ns against 2.7 ns, skew 0.706 ns against 0.6 ns), so it is not signed off at this commit. Release 1.3's derivative stays the signed-off one (below).
+* iliamna_pc, four bin lanes: signed off at commit 405d784, 145.9 mW at full load (162.2 mW in release 1.3).
+* iliamna_pc_2l, the two-lane derivative: signed off at commit e080ca5, 82.3 mW at full load (91.8 mW in release 1.3).
 
 Sources of the figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure below comes from run *Clock tree built for its load* in the run records.
-Each block was built by ``make signoff SIGNOFF_FLAGS=--record`` in its own clone of the project, pinned to eight threads.
-The make was stopped and the clone pulled forward before each stage whose inputs a later commit changed, so every stage's content stamp matches the final commit, but neither block was built in one uninterrupted run from a clean checkout of it; the run record lists the steps.
-``signoff run --release`` was not run for this release.
+Every figure below comes from run *Commit held in frozen cycles: both blocks rebuilt* in the run records.
+Each block was built in its own clean clone of commit 416c7da by ``make finish views`` and then ``make signoff SIGNOFF_FLAGS=--record``, pinned to eight threads.
+The clones were pulled forward once, to resume from the skew stage after it gained antenna repair (commit eedfd47), and again after the built views were committed, so every stage's content stamp matches the commit named above.
+Power at full load is sign-off's, at the typical corner (1.2 V, 25 C).
 
 What changed
 ~~~~~~~~~~~~
 
+A commit now comes only in a running cycle, as a slot start does, so the history, the FIFO's read pointer and read select and the active configuration hold in every frozen cycle.
+A header that arrives while a commit waits out a freeze meets a pending commit and is dropped with stat_cfg_error set.
+The testbench run ``commit_freeze`` sends that case at both lane counts, and the stall-response check now watches the FIFO's read side and the active configuration registers and brings a commit marker to the head of an empty pipeline in frozen cycles.
+
 The clock-tree stage builds the tree from the sinks' placement: every clock net has at most eight sinks, leaves of at most eight registers within 120 um are driven by the smallest buffer for their load, every gate with more than eight registers has two levels of buffers below it, small gates drive their registers directly, and delay cells ahead of the gates balance the branches.
 Strong buffers remain only in the trunk and in the levels above the gates.
-The useful skew is derived from the placed layout's slack instead of a list of gate names, and the clock gates' enable paths are repaired against the tree's arrivals before the tree is built.
-A stage after the ECO strengthens clock drivers whose pins are too slow and delays the clock of gates whose registers still miss setup, on the extracted timing; it replaces the derivative's named skew stage.
-The own stall-response check now freezes and releases in every cycle of the slot.
+The useful skew is derived from the placed layout's slack instead of a list of gate names, at most 0.15 ns in the derivative, and the clock gates' enable paths are repaired against the tree's arrivals before the tree is built.
+A stage after the ECO strengthens clock drivers whose pins are too slow and delays the clock of gates whose registers still miss setup, on the extracted timing, and repairs the antennas of its own reroute.
+The own stall-response check freezes and releases in every cycle of the slot.
 
 Four-lane block iliamna_pc
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -39,13 +43,13 @@ Four-lane block iliamna_pc
      - Result
    * - power at full load
      - at most 150.0 mW (goal in the block's sign-off configuration)
-     - 146.2 mW at the typical corner over the workload's load window, clock-tree buffers 13.8 mW (162.2 and 28.8 mW in release 1.3)
+     - 145.9 mW at the typical corner over the workload's load window, clock-tree buffers 13.6 mW (162.2 and 28.8 mW in release 1.3)
    * - setup and hold
      - every mode and corner
-     - setup +0.091 ns (func, slow), hold +0.046 ns (func, fast)
+     - setup +0.116 ns (func, slow), hold +0.039 ns (func, fast)
    * - scan shift timing
      - 40 ns
-     - setup +16.08 ns, hold +0.058 ns
+     - setup +16.33 ns, hold +0.059 ns
    * - throughput and latency
      - 33.3 MSa/s, constant latency of at most 28 cycles
      - 33.333 MSa/s, 22 cycles, spread 0
@@ -57,22 +61,22 @@ Four-lane block iliamna_pc
      - none over (sign-off ``electrical``)
    * - clock tree
      - 
-     - 2,122 buffers (26 ``buf_16``, 109 ``buf_8``, 791 ``buf_4``, 1,005 ``buf_2``, 191 delay cells), against 2,276 with 854 ``buf_16``
+     - 2,100 buffers (25 ``buf_16``, 103 ``buf_8``, 779 ``buf_4``, 980 ``buf_2``, 213 delay cells), against 2,276 with 854 ``buf_16``
    * - clock insertion delay
      - at most 2.7 ns
-     - 2.510 ns
+     - 2.484 ns
    * - clock skew over every sink
      - at most 0.6 ns, SRAM pins included
-     - 0.566 ns (1.944 to 2.510 ns); clock-pin slew at most 129.6 ps at typical
+     - 0.511 ns (1.972 to 2.484 ns); clock-pin slew at most 111.4 ps at typical
    * - stall response
      - frozen in the next cycle, in every cycle of the slot
-     - 6,019 registers and 8 SRAMs held in 2,655 frozen cycles of the final netlist, 182 to 198 freezes and releases in each slot cycle
+     - 6,427 registers and 8 SRAMs held in 2,777 frozen cycles of the final netlist, 182 to 198 freezes and releases in each slot cycle, a commit marker at the head of an empty pipeline in 9 freezes
    * - standard-cell power while stalled
      - at most 15% of full load
-     - 7.4% at the slow and the typical corner (6.58 of 88.71 mW at slow; 5.8% in release 1.2)
+     - 7.6% at the slow and the typical corner (6.70 of 88.38 mW at slow)
    * - static IR drop
      - 3% per rail
-     - 0.075% (0.90 mV) at 146.2 mW
+     - 0.122% (1.46 mV) at 145.9 mW
    * - DRC and LVS
      - clean, no waiver
      - 0 markers with the main rules, LVS clean; the extra rules run once on this GDS, 862 rules, 0 markers
@@ -81,7 +85,7 @@ Four-lane block iliamna_pc
      - 7,537 flip-flops shift through all eight chains of the final netlist
    * - hand-off views
      - true to the layout
-     - abstract checked, models within 0.9 ps of flat timing on 27 port slacks, committed views equal to the rebuilt ones
+     - abstract checked, models within 1.0 ps of flat timing on 27 port slacks, committed views equal to the rebuilt ones
 
 Two-lane derivative iliamna_pc_2l
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,28 +99,34 @@ Two-lane derivative iliamna_pc_2l
      - Result
    * - power at full load
      - at most 91.8 mW (release 1.3's figure)
-     - 82.6 mW, clock-tree buffers 9.6 mW (91.8 and 18.2 mW in release 1.3)
+     - 82.3 mW at the typical corner, clock-tree buffers 9.5 mW (91.8 and 18.2 mW in release 1.3)
    * - setup and hold
      - every mode and corner
-     - setup +0.064 ns (func, slow), hold +0.038 ns (func, fast)
+     - setup +0.036 ns (func, slow), hold +0.043 ns (func, fast)
+   * - scan shift timing
+     - 40 ns
+     - setup +16.91 ns, hold +0.043 ns
+   * - throughput and latency
+     - 16.6 MSa/s, constant latency of at most 28 cycles
+     - 16.667 MSa/s, 26 cycles, spread 0
    * - clock tree
      - 
-     - 1,940 buffers (32 ``buf_16``, 110 ``buf_8``, 693 ``buf_4``, 959 ``buf_2``, 146 delay cells), against 2,088 with 773 ``buf_16``
+     - 1,941 buffers (30 ``buf_16``, 102 ``buf_8``, 691 ``buf_4``, 959 ``buf_2``, 159 delay cells), against 2,088 with 773 ``buf_16``
    * - clock insertion delay
      - at most 2.7 ns
-     - **2.719 ns, missed**
+     - 2.526 ns
    * - clock skew over every sink
      - at most 0.6 ns, SRAM pins included
-     - **0.706 ns (2.014 to 2.719 ns), missed**; clock-pin slew at most 102.6 ps at typical
+     - 0.522 ns (2.004 to 2.526 ns); clock-pin slew at most 103.1 ps at typical
    * - stall response
      - frozen in the next cycle, in every cycle of the slot
-     - 5,196 registers and 4 SRAMs held in 1,209 frozen cycles, 13 to 43 freezes and releases in each slot cycle
+     - 5,604 registers and 4 SRAMs held in 1,343 frozen cycles, 13 to 43 freezes and releases in each slot cycle, a commit marker at the head of an empty pipeline in 9 freezes
    * - standard-cell power while stalled
      - at most 15% of full load
-     - 10.3% at slow, 10.4% at typical (5.40 of 52.63 mW at slow; 8.0% in release 1.3)
+     - 10.3% at slow, 10.4% at typical (5.39 of 52.41 mW at slow; 8.0% in release 1.3)
    * - static IR drop
      - 3% per rail
-     - 0.063% (0.75 mV) at 82.6 mW
+     - 0.053% (0.64 mV) at 82.3 mW
    * - DRC and LVS
      - clean, no waiver
      - 0 markers with the main rules, LVS clean; the extra rules run once on this GDS, 862 rules, 0 markers
@@ -125,17 +135,13 @@ Two-lane derivative iliamna_pc_2l
      - 6,714 flip-flops shift through all eight chains of the final netlist
    * - hand-off views
      - true to the layout
-     - abstract checked, models within 0.7 ps of flat timing, committed views equal to the rebuilt ones
+     - abstract checked, models within 1.0 ps of flat timing, committed views equal to the rebuilt ones
 
 Open
 ~~~~
 
-The derivative's build at this commit passes sign-off (SIGNOFF PASS, 29 checks) and every own check but the clock report, and is therefore not signed off.
-Its butterfly registers, which the clock-tree stage shifted 0.30 ns later as useful skew, arrive 0.25 ns later on the routed layout than the stage estimated, which puts them over the insertion limit and the skew limit.
-The item stands in ``signoff/pending`` as ``own-checks:iliamna_pc_2l:clock-report``.
-A trial build whose tree shifts the derivative by at most 0.15 ns, leaving the rest to the skew stage on the routed layout, improved its slack at global route (-0.224 ns after repair against -0.259 ns) but was not routed to the end; see the run record.
-
-Nothing is open for the four-lane block. The known limits of each block are listed in the integration notes.
+Nothing is open for either block. ``signoff run --release`` passed on both, with 30 checks each.
+The known limits of each block are listed in the integration notes.
 
 Release 1.3
 -----------

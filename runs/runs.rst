@@ -312,3 +312,27 @@ standard-cell area without the SRAMs.
      - 0
      - 0
      - 887,370
+   * - Commit held in frozen cycles: four-lane skew stage stopped on an antenna violation of its reroute (416c7da)
+     - skew stage
+     - +0.116
+     - 0.000
+     - +0.032
+     - 0
+     - 0 (1 antenna)
+     - not read
+   * - Commit held in frozen cycles: four-lane block rebuilt (405d784)
+     - sign-off
+     - +0.116
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 1,058,116
+   * - Commit held in frozen cycles: derivative rebuilt, tree shift at most 0.15 ns (e080ca5)
+     - sign-off
+     - +0.036
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 886,732

@@ -9,92 +9,97 @@ one flat IHP SG13G2 macro at 133.3 MHz with eight two-port 256x32 SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of the run "Clock tree built for its load" (in `runs/`, the four-lane
-build at commit `51422a1`): the delay-line SRAM pairs on the west, the corner-turn pairs on
-the east, the logic in the middle band and the centre columns, the pin channels between
-each pair kept for the read-capture registers and the memories' interface cells, and the
-TopMetal1 supply straps running north to south. `make picture` draws it from the final
-GDS.
+The routed layout of the run "Commit held in frozen cycles: both blocks rebuilt" (in
+`runs/`, the four-lane build at commit `405d784`): the delay-line SRAM pairs on the west,
+the corner-turn pairs on the east, the logic in the middle band and the centre columns,
+the pin channels between each pair kept for the read-capture registers and the memories'
+interface cells, and the TopMetal1 supply straps running north to south. `make picture`
+draws it from the final GDS.
 
 ## Status
 
-**Release 1.4: the four-lane block `iliamna_pc` is signed off with a clock tree built for
-its load. Its full-load power at the typical corner (1.2 V, 25 C) is 146.2 mW against the goal of 150.0 mW (162.2 mW in release
-1.3), the clock-tree buffers drawing 13.8 mW instead of 28.8 mW. Sign-off passes (SIGNOFF
-PASS, 29 checks, the power goal included) and every own check passes on its final views.
-The two-lane derivative `iliamna_pc_2l`, built from the same flow, passes sign-off at
-82.6 mW at the typical corner (91.8 mW in release 1.3) but misses its own clock report: insertion delay 2.719 ns
-against 2.7 ns and skew 0.706 ns against 0.6 ns. It is not signed off at this commit, the
-item stands in `signoff/pending`, and release 1.3's derivative (commit `06e3d22`) stays the
-signed-off one.**
+**Release 1.4: both blocks are signed off. The four-lane block `iliamna_pc` and the
+two-lane derivative `iliamna_pc_2l` pass sign-off (SIGNOFF PASS, 29 checks each, the power
+goals included), every own check passes on their final views, and `signoff/pending` is
+empty. Full-load power at the typical corner (1.2 V, 25 C) is 145.9 mW against the goal of
+150.0 mW (162.2 mW in release 1.3) and 82.3 mW against 91.8 mW, with the clock trees built
+for their load.**
 
-Each block was built by `make signoff SIGNOFF_FLAGS=--record` in its own clone, pinned to
-eight threads. The clones began at commit `88a6dc2` and were pulled forward before each
-stage whose inputs a later commit changed (the clock tree, the skew stage and, at the start
-of sign-off, the views that the build had just written), ending at `51422a1` (four lanes)
-and `088998f` (derivative). Every stage's content stamp therefore matches the final flow,
-but neither block was built in one uninterrupted run from a clean checkout; the run
-record "Clock tree built for its load" lists the steps. `signoff run --release` was not
-run for release 1.4.
+A commit of the configuration now comes only in a running cycle, as a slot start does, so
+the sequencer, the FIFO's read side and the active configuration hold through a freeze. The
+RTL changed in that one term at commit `416c7da`, and both blocks were built again from it
+in new runs, not by ECO. The testbench run `commit_freeze` sends a header while a commit
+waits out a freeze, and the own stall-response check brings a commit marker to the head of
+an empty pipeline in frozen cycles; both failed on the RTL before the change.
 
-The tree's buffers fell from 2,276 (854 of them `buf_16`) to 2,122 (26 `buf_16`) in the
-four-lane block and from 2,088 to 1,940 in the derivative. Every clock net has at most
-eight sinks, leaves of at most eight registers are driven by the smallest buffer for their
-load, and delay cells ahead of the clock gates balance the branches. The useful skew comes
-from the placed layout's slack, not from a list of gate names, and most of the placed
-timing survives the tree: the four-lane slack after the tree, before any repair, reads
--0.131 ns (+0.264 ns after placement) against -2.019 ns in release 1.3. No slot clock gate was added, since the tree alone met
-the goal.
+Each block was built in its own clean clone by `make finish views`, and then
+`make signoff SIGNOFF_FLAGS=--record`, pinned to eight threads. The clones began at
+`416c7da`. The four-lane skew stage stopped on an antenna violation of its own reroute, so
+that stage gained antenna repair (`eedfd47`) and both clones were pulled and resumed from
+it; the derivative's skew stage changed nothing. Sign-off and the own checks ran after the
+built views were committed, at `405d784` (four lanes) and `e080ca5` (derivative), with
+every stage's content stamp matching the final flow. The run record "Commit held in frozen
+cycles: both blocks rebuilt" lists the stages and their figures.
 
-The kit's extra DRC rules, run once on each block's release 1.4 GDS with a copy of the
-configuration that sets `extra_rules = true` (not committed) and `--only drc`, passed:
-862 rules, 0 markers for each (2,410 s for the four-lane block, 2,030 s for the
-derivative). The SRAMs are black boxes to them, and density was not checked.
+The tree holds 2,100 buffers in the four-lane block (25 `buf_16`) and 1,941 in the
+derivative (30 `buf_16`), against 2,276 and 2,088 in release 1.3. Every clock net has at
+most eight sinks, leaves of at most eight registers are driven by the smallest buffer for
+their load, and delay cells ahead of the clock gates balance the branches. The useful skew
+comes from the placed layout's slack. The derivative's branches shift by at most 0.15 ns,
+since its routed upper tree lands about 0.25 ns after the tree stage's estimate.
+
+The kit's extra DRC rules, run on each block's final GDS with a copy of the configuration
+that sets `extra_rules = true` (not committed) and `--only drc`, passed: 862 rules, 0
+markers for each (1,793 s for the four-lane block, 1,406 s for the derivative). The SRAMs
+are black boxes to them, and density was not checked. `signoff run --release`, which
+leaves the extra rules out above 10,000 cells, passed on both blocks (30 checks each, the
+recorded figures included).
 
 The derivative's layout picture is in the integration notes (`doc/layout_2l.png`).
 Releases 1.4, 1.3 (commit `06e3d22`), 1.2 (`ba89486`), 1.1 (`4bd1d4d`) and 1.0 (`d3b7b3e`)
-are described in `doc/release.rst`.
+are described in `doc/release.rst`. No ECO script or patch is kept for an older layout;
+every stage in `flow/` runs in the build.
 
-The RTL is frozen at commit `ac01bb4`; the four-lane die is 2127.00 x 1418.00 um and the
-core 2106.72 x 1394.82 um, fixed from that synthesis. The derivative's die is
-1749.00 x 1166.00 um and its core 1728.48 x 1141.56 um, fixed from its first synthesis.
+The RTL was frozen at commit `ac01bb4` and changed once since, at `416c7da`. The four-lane
+die is 2127.00 x 1418.00 um and the core 2106.72 x 1394.82 um, fixed from the synthesis at
+the freeze. The derivative's die is 1749.00 x 1166.00 um and its core 1728.48 x
+1141.56 um, fixed from its first synthesis.
 
 ## Targets and results
 
-Figures of both blocks come from the run "Clock tree built for its load" (the release 1.4
-builds, four lanes at `51422a1`, derivative at `088998f`). The derivative's build misses its
-own clock report and is not signed off; release 1.3's derivative figures are in
-`doc/release.rst`. Slack is with extracted parasitics, 5% derates and the specification's
-uncertainty.
+Figures of both blocks come from the run "Commit held in frozen cycles: both blocks
+rebuilt" (four lanes at `405d784`, derivative at `e080ca5`). Slack is with extracted
+parasitics, 5% derates and the specification's uncertainty.
 
-| Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes), release 1.4 build | Source |
+| Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes) | Source |
 | --- | --- | --- | --- | --- |
-| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.091 ns (slow, func), hold +0.046 ns (fast), +0.142 ns (slow) | setup +0.064 ns (slow, func), hold +0.038 ns (fast), +0.164 ns (slow) | sign-off `slack` |
-| Scan shift mode | 40 ns | setup +16.08 ns, hold +0.058 ns | setup +16.89 ns, hold +0.038 ns | sign-off `slack` |
+| Clock | 7.5 ns (133.3 MHz), setup and hold at every corner | setup +0.116 ns (slow, func), hold +0.039 ns (fast), +0.127 ns (slow) | setup +0.036 ns (slow, func), hold +0.043 ns (fast), +0.131 ns (slow) | sign-off `slack` |
+| Scan shift mode | 40 ns | setup +16.33 ns, hold +0.059 ns | setup +16.91 ns, hold +0.043 ns | sign-off `slack` |
 | Throughput | 33.3 MSa/s (two lanes: 16.6) | 33.333 MSa/s | 16.667 MSa/s | testbench `bench_msps` |
 | Processing latency | at most 28 cycles, constant | 22 cycles, spread 0 | 26 cycles, spread 0 | testbench `bench_latency_cycles` |
 | Bit-exact against the model | every beat | every testbench run passes, RTL and gate level | every testbench run passes, RTL and gate level | sign-off `bench`, `gatesim` |
-| Power at full load, typical corner (1.2 V, 25 C) | four lanes at most 150.0 mW; two lanes at most 91.8 mW | 146.2 mW, of which clock-tree buffers 13.8 mW (release 1.3: 162.2 and 28.8 mW) | 82.6 mW, of which clock-tree buffers 9.6 mW (release 1.3: 91.8 and 18.2 mW) | sign-off `power`, `goals`; `make power-table` |
-| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.194 ns | met, skew at the port registers 0.154 ns | sign-off `sdc`, `slack`, `clocks` |
-| Clock insertion delay | at most 2.7 ns | 2.510 ns, SRAM pins 1.944 to 2.116 ns | **2.719 ns, over the limit**, SRAM pins 2.118 to 2.267 ns | own `clock-report` |
-| Clock skew | at most 0.6 ns, SRAM pins included | 0.566 ns (1.944 to 2.510 ns); clock-pin slew at most 129.6 ps | **0.706 ns (2.014 to 2.719 ns), over the limit**; clock-pin slew at most 102.6 ps | own `clock-report`, sign-off `clocks` |
-| Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,019 registers and 8 SRAMs held in 2,655 frozen cycles of the final netlist; 182 to 198 freezes and releases in each slot cycle | 5,196 registers and 4 SRAMs held in 1,209 frozen cycles; 13 to 43 freezes and releases in each slot cycle | own `check-stall` |
-| Stalled power | at most 15% of full load | 7.4% at slow, 7.4% at typical (final netlist with parasitics) | 10.3% at slow, 10.4% at typical | own `check-power` |
-| Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.14% | 1749 x 1166 um, 54.20% | own `check-floorplan` |
+| Power at full load, typical corner (1.2 V, 25 C) | four lanes at most 150.0 mW; two lanes at most 91.8 mW | 145.9 mW, of which clock-tree buffers 13.6 mW (release 1.3: 162.2 and 28.8 mW) | 82.3 mW, of which clock-tree buffers 9.5 mW (release 1.3: 91.8 and 18.2 mW) | sign-off `power`, `goals`; `make power-table` |
+| Port budgets | 3.0 ns west, 3.75 ns east | met, skew at the port registers 0.280 ns | met, skew at the port registers 0.180 ns | sign-off `sdc`, `slack`, `clocks` |
+| Clock insertion delay | at most 2.7 ns | 2.484 ns, SRAM pins 2.026 to 2.124 ns | 2.526 ns, SRAM pins 2.093 to 2.263 ns | own `clock-report` |
+| Clock skew | at most 0.6 ns, SRAM pins included | 0.511 ns (1.972 to 2.484 ns); clock-pin slew at most 111.4 ps | 0.522 ns (2.004 to 2.526 ns); clock-pin slew at most 103.1 ps | own `clock-report`, sign-off `clocks` |
+| Stall response | every pipeline register and SRAM enable frozen the next cycle | 6,427 registers and 8 SRAMs held in 2,777 frozen cycles of the final netlist; 182 to 198 freezes and releases in each slot cycle; a commit marker at the head of an empty pipeline in 9 freezes | 5,604 registers and 4 SRAMs held in 1,343 frozen cycles; 13 to 43 freezes and releases in each slot cycle; a commit marker at the head of an empty pipeline in 9 freezes | own `check-stall` |
+| Stalled power | at most 15% of full load | 7.6% at slow, 7.6% at typical (final netlist with parasitics) | 10.3% at slow, 10.4% at typical | own `check-power` |
+| Outline | 3:2 at 54% starting utilization | 2127 x 1418 um, 54.22% | 1749 x 1166 um, 54.47% | own `check-floorplan` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | met, no TopMetal2 shape | met, no TopMetal2 shape | sign-off `routing`, own `check-topmetal2` |
-| Static IR drop | at most 3% per rail | 0.075% (0.90 mV) at 146.2 mW, typical corner | 0.063% (0.75 mV) at 82.6 mW, typical corner | sign-off `ir`, `power` |
+| Static IR drop | at most 3% per rail | 0.122% (1.46 mV) at 145.9 mW, typical corner | 0.053% (0.64 mV) at 82.3 mW, typical corner | sign-off `ir`, `power` |
 | Slew, capacitance, fanout | Liberty and SDC limits, fanout 8 on clock nets too | none over | none over | sign-off `electrical` |
 | DRC and LVS | clean, no waiver | 0 markers (main rules), LVS clean; extra rules run once on this GDS, 862 rules, 0 markers | 0 markers (main rules), LVS clean; extra rules run once on this GDS, 862 rules, 0 markers | sign-off `drc`, `lvs` |
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840, 840 and 6 x 839) shift correctly on the final netlist | own `check-scan` |
-| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 0.9 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | LEF abstract checked; both Liberty models within 0.7 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
-| Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,048 logic cells, 7,539 registers | 43,277 logic cells, 6,716 registers | sign-off `size` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 1.0 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | LEF abstract checked; both Liberty models within 1.0 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
+| Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,081 logic cells, 7,539 registers | 43,533 logic cells, 6,716 registers | sign-off `size` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 28 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
 
 Trial synthesis gave 54,097 logic cells at four lanes and 42,434 at two (run "Trial
 synthesis and the lane count"), both well above the plan's estimate of 31,000. Two lanes
 would halve the throughput to 16.7 MSa/s, below the specification's 33.3 MSa/s, and the
 eight SRAMs to four. Four lanes therefore stand, and the planned size is corrected to
-about 54,000 cells. The netlist at RTL freeze has 54,048.
+about 54,000 cells. The netlist at RTL freeze had 54,048, and 54,081 since the change of
+the commit term.
 
 ## Building
 
