@@ -65,7 +65,7 @@ The workload run also prints the throughput and the load and stall windows that 
    * - ``+test=overflow``
      - a stall of 65 cycles at full rate, beyond the budget, so that exactly one sample meets a full FIFO and stat_overflow is set
    * - ``+test=fullscale``
-     - full-scale samples and extreme ramp entries at every scale, which saturate B, A and OUT (the generator fails if any of the three never saturates)
+     - full-scale samples and extreme ramp entries at every scale, which saturate B, A and OUT, then a Frank and a P4 window of 285 corner samples with a tone in each sample column, which clamp B in I and Q and both ways for every bin p+4r with p not 0 (the generator fails if a rounding point never saturates or a branch never takes one of these clamps)
    * - ``+test=reset``
      - resets of 4 cycles in mid-traffic, during a stall and in test mode, each with the next beat offered in the first cycle in which s_axis_tready is high
    * - ``+test=commit_freeze``

@@ -79,22 +79,37 @@ def vector_beats(vector):
 
 
 class Saturation:
-    """Counts of values clipped at the B, A and OUT rounding points."""
+    """Counts of values clipped at the B, A and OUT rounding points, and the B clamps that reach a branch."""
 
     def __init__(self):
         self.lane = 0
         self.ramp = 0
         self.output = 0
+        self.taken = set()
+        self.recent = []
 
     def add(self, trace):
         operand = trace["operand"]
+        clamps = set()
         for p in range(4):
             for r in range(4):
                 total = (0, 0)
                 for group in range(4):
                     total = pc_model.complex_add(total, pc_model.rotate(operand[(group, p)], group * r))
-                if pc_model.complex_rhe(total, 1) != trace["bins"][p + 4 * r]:
+                rounded = pc_model.complex_rhe(total, 1)
+                if rounded != trace["bins"][p + 4 * r]:
                     self.lane += 1
+                for part, value in enumerate(rounded):
+                    if value != pc_model.sat(value, pc_model.STAGE_ONE_BITS):
+                        clamps.add((p + 4 * r, part, 1 if value > 0 else -1))
+
+        # Keep a clamp once the branch that selects its bin takes it, as many samples later as the branch's delay
+        self.recent = [clamps] + self.recent[:pc_model.GROUP - 1]
+        code = trace["code_type"]
+        for branch in range(min(trace["history"], pc_model.GROUP - 1) + 1):
+            selected = pc_model.bin_for_branch(code, branch)
+            self.taken.update((code, *clamp) for clamp in self.recent[branch] if clamp[0] == selected)
+
         for branch in range(16):
             product = pc_model.complex_multiply(trace["delayed"][branch], trace["ramp"][branch])
             if pc_model.complex_rhe(product, 11) != trace["branches"][branch]:
@@ -678,7 +693,8 @@ def case_commit_freeze(block):
 
 # Full-scale inputs and extreme table entries
 def case_fullscale(block):
-    case = Case(block, "fullscale", 81, "full-scale inputs, extreme ramp entries, saturation at each rounding point")
+    case = Case(block, "fullscale", 81, "full-scale inputs, extreme ramp entries, saturation at each rounding point, "
+                                       "corner tones that clamp every bin both ways under each code")
     corners = [(SAMPLE_MIN, SAMPLE_MIN), (SAMPLE_MAX, SAMPLE_MAX), (SAMPLE_MIN, SAMPLE_MAX), (SAMPLE_MAX, SAMPLE_MIN)]
 
     # Constant corner: bin 0 reaches (-32768, -32768), and branch 15 multiplies it by (-2048, -2048)
@@ -702,6 +718,22 @@ def case_fullscale(block):
         for index in range(20):
             real, imag = corners[case.random.randrange(4)]
             case.sample(real, imag, block.packet_gap if index == 0 else None, index == 19)
+
+    # Corner tones under each code
+    # Sample column index % 16 carries a tone in its own bin, with the phase in sixteenths of a turn, so that every
+    # bin with p != 0 clamps B in I and Q and both ways. The bin's sum turns by the bin number in sixteenths every 16
+    # samples, and bins 1, 2, 14 and 15 turn too slowly to pass all four clamps in one column, so they take two.
+    # The window is long enough for the branch of each bin, up to 14 samples late, to take its last clamp.
+    tones = [(5, 3), (7, 3), (11, 0), (3, 0), (6, 0), (9, 0), (10, 2), (13, 0),
+             (1, 0), (1, 7), (2, 0), (2, 4), (14, 0), (14, 6), (15, 0), (15, 7)]
+    quadrants = [(SAMPLE_MAX, SAMPLE_MAX), (SAMPLE_MIN, SAMPLE_MAX), (SAMPLE_MIN, SAMPLE_MIN), (SAMPLE_MAX, SAMPLE_MIN)]
+    length = 285
+    for code in (FRANK, P4):
+        case.packet(code, 0, ramp_table(code), gap=block.window_gap)
+        for index in range(length):
+            tone, phase = tones[index % pc_model.GROUP]
+            real, imag = quadrants[(phase - index // pc_model.GROUP * tone) % pc_model.GROUP // 4]
+            case.sample(real, imag, block.packet_gap if index == 0 else None, index == length - 1)
     return case
 
 
@@ -745,9 +777,18 @@ def main():
                 continue
             case.build(folder)
             if case.name == "fullscale":
-                counts = vars(case.saturation)
+                saturation = case.saturation
+                counts = {"B": saturation.lane, "A": saturation.ramp, "OUT": saturation.output}
                 if min(counts.values()) == 0:
                     raise SystemExit(f"fullscale: some rounding point never saturates: {counts}")
+
+                # Require every bin with p != 0 to clamp in I and Q, both ways, under each code
+                wanted = {(code, selected, part, sign) for code in (FRANK, P4) for selected in range(pc_model.GROUP)
+                          if selected % 4 for part in (0, 1) for sign in (1, -1)}
+                print(f"  B clamps taken by a branch: {len(saturation.taken & wanted)} of {len(wanted)} "
+                      "(code, bin, I or Q, direction)")
+                if wanted - saturation.taken:
+                    raise SystemExit(f"fullscale: B clamps never taken: {sorted(wanted - saturation.taken)}")
 
 
 if __name__ == "__main__":
