@@ -7,15 +7,15 @@ Release 1.4
 Release 1.4 hands over both macros with a clock tree built for its load, which brings the four-lane block's power at full load under the goal of 150 mW, and with a commit of the configuration that waits out a freeze.
 Both are signed off: sign-off passes, every own check passes, and the pending list is empty.
 
-* iliamna_pc, four bin lanes: signed off at commit 405d784, 145.9 mW at full load (162.2 mW in release 1.3).
-* iliamna_pc_2l, the two-lane derivative: signed off at commit e080ca5, 82.3 mW at full load (91.8 mW in release 1.3).
+* iliamna_pc, four bin lanes: signed off at commit 1921dc1 (layout of 405d784), 145.9 mW at full load (162.2 mW in release 1.3).
+* iliamna_pc_2l, the two-lane derivative: signed off at commit 1921dc1 (layout of e080ca5), 82.3 mW at full load (91.8 mW in release 1.3).
 
 Sources of the figures
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from run *Commit held in frozen cycles: both blocks rebuilt* in the run records.
 Each block was built in its own clean clone of commit 416c7da by ``make finish views`` and then ``make signoff SIGNOFF_FLAGS=--record``, pinned to eight threads.
-The clones were pulled forward once, to resume from the skew stage after it gained antenna repair (commit eedfd47), and again after the built views were committed, so every stage's content stamp matches the commit named above.
+The clones were pulled forward to resume from the skew stage after it gained antenna repair (commit eedfd47), after the built views were committed, and to commit 1921dc1, which strengthens the fullscale testbench run and changes no stage's inputs, so every stage's content stamp matches the commit named above. Sign-off and the own checks passed at each of the last two commits.
 Power at full load is sign-off's, at the typical corner (1.2 V, 25 C).
 
 What changed

@@ -124,12 +124,17 @@ A legal input here keeps the sender's obligations and holds rst_n low for at lea
    * - Draw
      - Whole design
      - Control logic
-   * - seed 1
+   * - no seed (as in CI and sign-off)
      - 27 of 30
+     - 19 of 20
+   * - seed 1
+     - 30 of 30
      - 19 of 20
    * - seed 2
      - 30 of 30
      - 19 of 20
+
+Without a seed the count reads 27 or 28 of 30 from run to run, because the proof that the ``next_sine`` mutant below changes no output can end undecided within its time limit on a loaded machine, and the mutant then stays a survivor instead of being redrawn.
 
 The survivors below cannot change any output under a legal input, so they stay.
 
@@ -140,18 +145,21 @@ The survivors below cannot change any output under a legal input, so they stay.
    * - Draw
      - Mutant
      - Why no legal input shows it
-   * - seed 1
-     - In lane 0, bit 6 of the clamp value of the Q saturation after the ramp multiply is stuck at 1
+   * - no seed
+     - In lane 0, bit 0 of the clamp value of the Q saturation after the ramp multiply is stuck at 1
      - The bit is already 1 in the positive clamp value, so only a negative clamp could show it. The Q product of a 16-bit bin and a 12-bit entry is at least -2 x 32,767 x 2,048, which is -65,534 after the 11-bit shift, so the 17-bit result never saturates downward.
-   * - seed 1
+   * - no seed
      - The read-valid flag of the delay line loses its reset
      - The flag follows the slot's cycle flags in every running cycle. Reset clears the FIFO, those flags and the stall flop at once, so the pipeline runs with no slot active and the first clock edge of a reset loads a zero. A reset of 4 cycles with the clock running therefore always clears it.
-   * - seed 1
+   * - no seed
      - In the stage-two multiplier of power two, the test ``next_sine < 0`` compares with a one-bit signed constant, which reads as -1
      - The two tests differ only at a sine of -1. The table of power two holds the sines 0, -1,448 and -2,048, so the select sign never changes.
-   * - seed 1
+   * - no seed
      - The next-state value of the stage-two vector's last flag is inverted
      - The flag is read only on the vector's last beat, four running cycles after the bank load. The mutant stores the inverted flag at the load and inverts it again in each of the three running cycles in between, so the last beat sees the right value. Bank loads are at least four running cycles apart, and a freeze stops the flag with the rest of the control registers.
+   * - seed 1
+     - In lane 3, the clock gate of column 3's rotation registers loses the issue-valid term and opens only on the sum-valid term
+     - The registers still load in every issue cycle after the first of a slot, and the cycle after a slot's last issue already loads the next slot's first branch, since the issue index wraps to 0. The first issue of a slot that follows an idle pipeline therefore sees the values of its own first branch, unless a reset or a commit of the other code type came in between. That slot's sample is then the first after the reset or the commit, with a history of 0, so every tap of group 3, which column 3 adds, is masked to zero, and the rotation of a zero term adds nothing.
    * - seed 2
      - The select-stage valid flag of lane 2 loses its reset
      - The flag's clock gate stays open while the flag is high, and reset clears the sum stage that feeds it, so the first clock edge of a reset loads a zero. The stages after it are reset directly, so the flag cannot start a write or a beat in the meantime.

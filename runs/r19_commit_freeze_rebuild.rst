@@ -155,6 +155,34 @@ mutants (all, control)         28 of 30, 19 of 20           29 of 30, 18 of 20
 Every own check passed on both blocks (floorplan, clock report, four-state reset on RTL
 and netlist, stall response, stalled power, TopMetal2, scan, views).
 
+Mutants and the fullscale run
+-----------------------------
+
+Draws at other seeds on the four-lane block (``signoff run --only mutants --seed N``) left
+a survivor at seed 1 that a legal input shows: lane 0's positive I clamp at the bin sum
+forced to 0. No run made lane 0 reach that clamp in a bin that its branch used. The
+fullscale run now ends with a Frank and a P4 window of 285 corner samples that clamp every
+bin with p not 0 in I and Q, both ways, under each code, and the generator fails unless all
+96 such clamps reach their branch (22 before). With the new vectors the mutant's bench fails
+on vector 864, and seed 1 reads 30 of 30. Both blocks were then signed off again at
+``1921dc1`` with ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29 checks each, every
+own check passing and every recorded figure unchanged.
+
+=======================  ====================  ====================
+Mutant draw (all,        Four lanes            Derivative
+control)
+=======================  ====================  ====================
+no seed                  27 of 30, 19 of 20    29 of 30, 18 of 20
+seed 1                   30 of 30, 19 of 20    30 of 30, 19 of 20
+seed 2                   30 of 30, 19 of 20    28 of 30, 19 of 20
+=======================  ====================  ====================
+
+The four-lane draw without a seed read 28 of 30 in the first sign-off and 27 of 30 in the
+second, run beside the seeded draws: the proof that the ``next_sine`` mutant is harmless
+ended undecided within its time limit, so it stayed a survivor instead of being redrawn.
+Every survivor is argued in the verification notes; the one at seed 1 in control logic
+(lane 3's column gate without its issue-valid term) is new there.
+
 ``signoff run --release`` then passed on both blocks (30 checks each, the record of
 ``runs/signoff.csv`` included), and the kit's extra DRC rules, from a copy of each
 configuration with ``extra_rules = true`` (not committed) and ``--only drc``, ran 862
@@ -190,7 +218,4 @@ Not run or left
 
 * The stall-response figures before the mend come from synthesis netlists of ``f7875d1``;
   no final netlist of that commit was at hand.
-* The four-lane mutant draw moved with the RTL change: its survivors are now the lane-0 Q
-  clamp's bit 0 stuck at 1, the delay line's read-valid reset and the stage-two last flag
-  inverted (control), each argued in the verification notes.
 * Margins stay thin in the derivative: setup +0.036 ns and fast hold +0.043 ns.

@@ -38,8 +38,11 @@ Each block was built in its own clean clone by `make finish views`, and then
 that stage gained antenna repair (`eedfd47`) and both clones were pulled and resumed from
 it; the derivative's skew stage changed nothing. Sign-off and the own checks ran after the
 built views were committed, at `405d784` (four lanes) and `e080ca5` (derivative), with
-every stage's content stamp matching the final flow. The run record "Commit held in frozen
-cycles: both blocks rebuilt" lists the stages and their figures.
+every stage's content stamp matching the final flow. Once the fullscale testbench run had
+been strengthened to catch a surviving mutant, both clones were pulled to `1921dc1`, whose
+flow and views are the same, and `make signoff SIGNOFF_FLAGS=--record` passed again with
+every recorded figure unchanged. The run record "Commit held in frozen cycles: both blocks
+rebuilt" lists the stages and their figures.
 
 The tree holds 2,100 buffers in the four-lane block (25 `buf_16`) and 1,941 in the
 derivative (30 `buf_16`), against 2,276 and 2,088 in release 1.3. Every clock net has at
@@ -68,7 +71,7 @@ the freeze. The derivative's die is 1749.00 x 1166.00 um and its core 1728.48 x
 ## Targets and results
 
 Figures of both blocks come from the run "Commit held in frozen cycles: both blocks
-rebuilt" (four lanes at `405d784`, derivative at `e080ca5`). Slack is with extracted
+rebuilt" (layouts of `405d784` and `e080ca5`, signed off at `1921dc1`). Slack is with extracted
 parasitics, 5% derates and the specification's uncertainty.
 
 | Target | Specification | `iliamna_pc` (four lanes) | `iliamna_pc_2l` (two lanes) | Source |
@@ -92,7 +95,7 @@ parasitics, 5% derates and the specification's uncertainty.
 | Scan | eight chains, full scan | 7,537 flip-flops in 8 chains (943 and 7 x 942) shift correctly on the final netlist | 6,714 flip-flops in 8 chains (840, 840 and 6 x 839) shift correctly on the final netlist | own `check-scan` |
 | Hand-off views | abstract and models true to the layout | LEF abstract checked; both Liberty models within 1.0 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | LEF abstract checked; both Liberty models within 1.0 ps of flat timing on 27 port slacks; committed views equal to the rebuilt ones | sign-off `rebuilt`, own `check-views` |
 | Cell count | about 54,000 (plan corrected from 31,000; ceiling 62,000; two lanes 85,000) | 54,081 logic cells, 7,539 registers | 43,533 logic cells, 6,716 registers | sign-off `size` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 28 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 99.4% lines, 98.1% branches; 27 of 30, 19 of 20 | 99.4% lines, 98.1% branches; 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
 
 Trial synthesis gave 54,097 logic cells at four lanes and 42,434 at two (run "Trial
 synthesis and the lane count"), both well above the plan's estimate of 31,000. Two lanes
