@@ -166,7 +166,8 @@ bin with p not 0 in I and Q, both ways, under each code, and the generator fails
 96 such clamps reach their branch (22 before). With the new vectors the mutant's bench fails
 on vector 864, and seed 1 reads 30 of 30. Both blocks were then signed off again at
 ``1921dc1`` with ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS, 29 checks each, every
-own check passing and every recorded figure unchanged.
+own check passing and every recorded figure unchanged, and ``signoff run --release`` passed
+again on both (30 checks each).
 
 =======================  ====================  ====================
 Mutant draw (all,        Four lanes            Derivative
